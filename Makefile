@@ -19,15 +19,19 @@ include tools/flow.mk
 -include tools/bist.mk
 -include tools/handoff.mk
 -include tools/mutant_equiv.mk
+-include tools/eco.mk
+-include tools/eco_equiv.mk
 
-.PHONY: help ci function bench mutants coverage early docs signoff bist-netlist handoff check-handoff
+.PHONY: help ci function bench eco-bench mutants coverage early docs signoff bist-netlist handoff check-handoff
 
 help:
 	@echo "make ci         landing checks: bench, coverage and mutants, layout to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make place      floorplan, scan flop swap, power grid and placement in build/flow"
 	@echo "make gds        chains, clock trees, routing, final views and GDS in build/flow"
-	@echo "make signoff    rebuild to GDS and the hand-off views, run the whole sign-off with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make signoff    rebuild release 1.0 and the ECO of revision 2 to GDS and hand-off views, run the whole sign-off of both with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make eco-gds    revision 2: the patched RTL synthesized, its changed cones copied into release 1.0's routed layout, routed, filled and streamed in build/eco"
+	@echo "make handoff-eco  hand-off views of revision 2 in build/handoff-eco; make check-handoff-eco checks them, make eco-views compares them with release 1.0's"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make bist-netlist  BIST through the TAP on the final netlist, fault-free and with one stuck bit"
 	@echo "make handoff    hand-off views of the final layout in build/handoff: GDS, netlists, LEF, Liberty, SPEF, SDC, chains"
@@ -39,6 +43,10 @@ function:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff-bench
+
+# the patched RTL and bench of revision 2
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff-eco-bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff-mutants
@@ -60,8 +68,11 @@ ci:
 # bars instead and compares its figures with that record.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
-signoff: gds handoff-chains handoff
+# Release 1.0 is built and judged first, then the ECO of revision 2 on its layout.
+signoff: gds handoff-chains handoff eco-gds handoff-eco
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-chains own-checks check-handoff bist-netlist || status=1; \
+	$(MAKE) --no-print-directory eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad || status=1; \
 	exit $$status

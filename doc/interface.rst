@@ -376,8 +376,8 @@ at 0x20 + 8s to 0x24 + 8s.
    * - 0x00
      - ID
      - RO
-     - 0x52444101
-     - constant
+     - 0x52444102
+     - constant, 0x52444101 in revision 1
    * - 0x01
      - CTRL
      - RW
@@ -388,7 +388,8 @@ at 0x20 + 8s to 0x24 + 8s.
      - RO
      - 0x00000003
      - [0] subchannel 0 idle, [1] subchannel 1 idle, [2] BIST requested or
-       active, [3] BIST done
+       active, [3] BIST done, [4] ERRLOG[0] valid, [5] ERRLOG[1] valid
+       (bits 5 and 4 read 0 in revision 1)
    * - 0x10 + r
      - LAT0[r], rank r 0 to 7
      - RW
@@ -430,6 +431,12 @@ at 0x20 + 8s to 0x24 + 8s.
      - 0
      - [31] valid, [29:24] slot, [22:20] rank, [18:16] bank group, [11:8]
        beat, [7:0] syndrome
+
+The table gives revision 2, which the ID register names. Revision 1 differs
+only in the ID value and in STATUS bits 5 and 4. STATUS bit 4+s is the valid
+bit of ERRLOG[s], read-only and set and cleared exactly as ERRLOG[s] bit 31 is,
+so that one read shows the error logs of both subchannels. A write to STATUS
+clears nothing.
 
 A subchannel is idle when its tracker, order FIFO, slot table and return
 queue are empty. The minimum latency is 24 tCK. A write of a lower value
@@ -615,6 +622,11 @@ Coinciding requests
        port, every event is counted exactly once, before or after a clear.
    * - log load and log clear in one ``clk`` cycle
      - The clear comes first, and the log then holds that transfer.
+   * - log load or log clear and a read of STATUS or ERRLOG[s] in one
+       ``clk`` cycle
+     - The read returns the valid bit as the log holds it just after the
+       read's sampling edge, so a load at that edge reads 1 and a clear 0.
+       STATUS bit 4+s and ERRLOG[s] bit 31 sampled at one edge are equal.
    * - counter at 0xFFFF and a further event
      - The counter stays at 0xFFFF.
    * - command to a busy slot

@@ -821,3 +821,76 @@ arrive with their neighbouring flops. The port registers arrive
 within 5% of the period of the mean arrival. ``reg_clk`` and ``tck`` have
 small trees near the east edge, beside their logic. Skew and insertion delay
 are measured by the project's own script on the final layout.
+
+ECO of revision 2
+=================
+
+Revision 2 adds the error logs' valid bits to STATUS (bits 5 and 4) and
+reads 0x52444102 from ID (interface specification, Registers). It is made
+as a functional ECO on the routed layout of release 1.0, so that the base of
+the design moves as little as possible. The RTL, constraints and layout
+scripts of release 1.0 stay as they are and still rebuild its layout. The
+change to the register file and to the testbench is a pair of patches in
+eco/, which make applies to a copy of rtl/ and tb/ in build/eco/src.
+
+Both changed fields feed word 0 of the register file's read mux, whose
+register ``word_q`` holds the selected word of each group for one cycle
+before ``rdata_q`` takes it. Only the bits of ``word_q`` that hold STATUS
+bits 5 and 4 and the two changed ID bits (1 and 0) get a new next state. The
+ECO stages are these:
+
+#. The patched RTL is synthesized with the script and constraints of
+   release 1.0.
+#. The registers whose next state differs are found by comparing that
+   netlist with the final netlist of release 1.0, register by register, in
+   an equivalence run. For this patch they are ``u_regfile.word_q[0]``,
+   ``[1]``, ``[4]`` and ``[5]``.
+#. The fan-in cone of each such register is taken from the patched
+   netlist, back to registers, macros and ports. Its cells are copied into
+   the routed database under new names, its leaves join the nets of the
+   registers of the same name there, and the register's D pin moves to the
+   new cone. Logic cells left without a load are swept.
+#. Fill is removed, the new cells start at the mean position of the cells
+   they connect to, and detailed placement legalizes them with every start
+   cell locked. Global routing runs incrementally, the nets whose pins
+   changed lose their wires, and the router routes them and the new nets.
+#. The repair sessions of the release's own ECO stage run on the result in
+   the functional and shift modes, and the final stage fills the rows and
+   writes the DEF and netlist, from which the GDS is streamed.
+
+No register is added, so the scan chains, their definitions and the clock
+trees stay as they are.
+
+The ECO has its own sign-off configuration with the same limits. Its frozen
+table takes the final layout of release 1.0 as the start and keeps the
+ports, pin shapes and order, the outline, the clock trees and the placement.
+The cells that the sweep removes are listed there with their reason. Its
+targets bound the frozen figures and were set from the synthesized cone
+before the layout ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added
+     - 27
+     - 19 cells of the four cones, and 2 repair cells for each changed
+       register
+   * - cells removed
+     - 5
+     - the old cones' cells that feed nothing else (three gates and the two
+       tie cells of bits 5 and 4)
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - 68
+     - 15 start nets whose pins change (9 leaves, 4 old D nets, 2 inputs of
+       swept cells) and 19 new nets, doubled because the router may move
+       neighbouring wires
+
+The ECO netlist is then compared with the final netlist of release 1.0 by
+an equivalence run that passes only where the points that differ are read
+data registers of the register file.

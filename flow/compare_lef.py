@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Compares two LEF abstracts of one block by geometry: size, pins with their shapes, and obstructions."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def read_abstract(path):
+    """Size, pin directions and uses, and the merged shapes of each pin and of the obstructions by layer."""
+    size = None
+    pins = {}
+    shapes = {}
+    owner = None
+    layer = None
+    in_port = False
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword == "SIZE":
+                size = (words[1], words[3])
+            elif keyword == "PIN":
+                owner = ("pin", words[1])
+                pins[words[1]] = {}
+            elif keyword == "OBS":
+                owner = ("obs", "")
+            elif keyword in ("DIRECTION", "USE") and owner and owner[0] == "pin":
+                pins[owner[1]][keyword] = words[1]
+            elif keyword == "PORT":
+                in_port = True
+            elif keyword == "LAYER" and owner:
+                layer = words[1]
+            elif keyword == "RECT" and owner:
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+                key = (owner, layer)
+                shapes.setdefault(key, db.Region()).insert(db.Box(x1, y1, x2, y2))
+            elif keyword in ("POLYGON", "VIA"):
+                raise SystemExit(f"FAIL lef-compare: {path}:{number}: {keyword} is not read")
+            elif keyword == "END":
+                if in_port and len(words) == 1:
+                    in_port = False
+                elif owner and owner[0] == "pin" and len(words) > 1 and words[1] == owner[1]:
+                    owner = None
+                elif owner and owner[0] == "obs" and len(words) == 1:
+                    owner = None
+    for region in shapes.values():
+        region.merge()
+    return size, pins, shapes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reference")
+    parser.add_argument("candidate")
+    args = parser.parse_args()
+    reference = read_abstract(args.reference)
+    candidate = read_abstract(args.candidate)
+    faults = []
+    notes = []
+    if reference[0] != candidate[0]:
+        faults.append(f"size {reference[0]} against {candidate[0]}")
+    if reference[1] != candidate[1]:
+        names = set(reference[1]) ^ set(candidate[1])
+        faults.append(f"pins or their directions differ: {sorted(names)[:5] or 'directions'}")
+    if not reference[2]:
+        faults.append(f"{args.reference} holds no shapes")
+    for key in sorted(set(reference[2]) | set(candidate[2])):
+        left = reference[2].get(key, db.Region())
+        right = candidate[2].get(key, db.Region())
+        difference = left ^ right
+        if not difference.is_empty():
+            (kind, name), layer = key
+            text = f"on {layer}: {difference.area() / 1e6:.3f} um2 covered by one abstract alone"
+            if kind == "pin":
+                faults.append(f"pin {name} {text}")
+            else:
+                notes.append(f"obstructions {text}")
+    pins = len(reference[1])
+    obstruction_layers = sorted(layer for (kind, _), layer in reference[2] if kind == "obs")
+    if faults:
+        for fault in faults[:20]:
+            print(f"FAIL lef-compare: {fault}")
+        print(f"FAIL lef-compare: {len(faults)} differences")
+        sys.exit(1)
+    for note in notes:
+        print(f"lef-compare: {note}")
+    verdict = (f"obstructions equal on {len(obstruction_layers)} layers" if not notes else
+               f"obstructions differ on {len(notes)} of {len(obstruction_layers)} layers")
+    print(f"PASS lef-compare: size {reference[0][0]} x {reference[0][1]} um and {pins} pins with the same shapes "
+          f"on every layer; {verdict}")
+
+
+if __name__ == "__main__":
+    main()
