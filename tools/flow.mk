@@ -80,13 +80,21 @@ $(FLOW_BUILD)/4_gpl.def: $(FLOW_BUILD)/4_gpl.sha
 	$(call run_stage,$<,4_gpl.log,PLACE_STEP=global REPORTS_DIR=$(FLOW_BUILD)/reports/landing IN_DEF=$(FLOW_BUILD)/3_pdn.def \
 	  OUT_DEF=$@ $(FLOW_RUN) flow/place.tcl)
 
+# The netlist is flat, so the stitch reads the modules of the synchronizers from the RTL, elaborated
+# with its hierarchy kept.
+HIERARCHY_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(FLOW_BUILD)/hierarchy.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(HIERARCHY_LIBS),$(shell gatesyn --version 2>/dev/null))
+$(FLOW_BUILD)/hierarchy.sv: $(FLOW_BUILD)/hierarchy.sha
+	$(call run_stage,$<,hierarchy.log,gatesyn elab --top rda --keep-hier $(addprefix --lib ,$(HIERARCHY_LIBS)) -o $@ $(RTL_FILES))
+
 # scan chains stitched in the order of the global placement, and stitched again by leaf once the clock
 # tree stands; only the second stitch writes the chain definitions beside the DEF
-$(FLOW_BUILD)/4_stitch.sha: $(FLOW_BUILD)/4_gpl.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $<,$(FLOW_TOOL))
+$(FLOW_BUILD)/4_stitch.sha: $(FLOW_BUILD)/4_gpl.def $(FLOW_BUILD)/hierarchy.sv FORCE
+	$(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL))
 $(FLOW_BUILD)/4_stitch.def: $(FLOW_BUILD)/4_stitch.sha
 	$(call run_stage,$<,4_stitch.log,STITCH_STEP=placement CHAINS_DIR=$(FLOW_BUILD)/placement_chains IN_DEF=$(FLOW_BUILD)/4_gpl.def \
-	  OUT_DEF=$@ $(FLOW_RUN) flow/scan_stitch.tcl)
+	  HIERARCHY=$(FLOW_BUILD)/hierarchy.sv OUT_DEF=$@ $(FLOW_RUN) flow/scan_stitch.tcl)
 
 $(FLOW_BUILD)/5_place.sha: $(FLOW_BUILD)/4_stitch.def FORCE
 	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/port_buffers.tcl $<,$(FLOW_TOOL))
@@ -200,11 +208,11 @@ $(FLOW_BUILD)/6_tree.sha: $(FLOW_BUILD)/5_place.def FORCE
 $(FLOW_BUILD)/6_tree.def: $(FLOW_BUILD)/6_tree.sha
 	$(call run_stage,$<,6_tree.log,CTS_STEP=tree IN_DEF=$(FLOW_BUILD)/5_place.def OUT_DEF=$@ $(LATE_RUN) flow/cts.tcl)
 
-$(FLOW_BUILD)/6_restitch.sha: $(FLOW_BUILD)/6_tree.def FORCE
-	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) flow/scan_stitch.tcl $<,$(FLOW_TOOL))
+$(FLOW_BUILD)/6_restitch.sha: $(FLOW_BUILD)/6_tree.def $(FLOW_BUILD)/hierarchy.sv FORCE
+	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL))
 $(FLOW_BUILD)/6_restitch.def: $(FLOW_BUILD)/6_restitch.sha
 	$(call run_stage,$<,6_restitch.log,STITCH_STEP=tree CHAINS_DIR=$(FLOW_BUILD) IN_DEF=$(FLOW_BUILD)/6_tree.def OUT_DEF=$@ \
-	  $(ROUTED_RUN) flow/scan_stitch.tcl)
+	  HIERARCHY=$(FLOW_BUILD)/hierarchy.sv $(ROUTED_RUN) flow/scan_stitch.tcl)
 
 $(FLOW_BUILD)/6_cts.sha: $(FLOW_BUILD)/6_restitch.def FORCE
 	$(call stamp,$(LATE_COMMON) flow/cts.tcl $<,$(FLOW_TOOL))
