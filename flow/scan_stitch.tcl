@@ -42,6 +42,71 @@ foreach inst [$block getInsts] {
   lappend elements $inst
 }
 
+# The synchronizer wrappers are found by module. The netlist is flat and keeps the hierarchy only in its
+# instance names, so the modules come from the elaborated RTL, which keeps its hierarchy. A flop under
+# a wrapper's instance is a first stage when no register of that same instance feeds its data input.
+set synchronizer_modules {rda_sync rda_reset_sync}
+set file [open $::env(HIERARCHY)]
+set children {}
+set module ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^module (\w+)} $line -> module]} {
+    continue
+  }
+  if {[regexp {^ +(\w+) +\\?(\S+) *\($} $line -> type name]} {
+    dict lappend children $module [list $type $name]
+  }
+}
+close $file
+
+# parameterized copies of a module carry a suffix after two underscores
+set synchronizers {}
+set pending [list [list [$block getName] ""]]
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item module path
+  if {![dict exists $children $module]} {
+    continue
+  }
+  foreach child [dict get $children $module] {
+    lassign $child type name
+    set full [string trimleft $path.$name .]
+    if {[regsub {__[0-9a-f]+$} $type ""] in $synchronizer_modules} {
+      lappend synchronizers $full
+    }
+    lappend pending [list $type $full]
+  }
+}
+
+set first_stages {}
+foreach path $synchronizers {
+  set found 0
+  foreach inst $elements {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first $path. $name] != 0} {
+      continue
+    }
+    set data [get_pins -quiet $name/D]
+    if {![llength $data]} {
+      error "scan stitch: $name of synchronizer $path has no data input"
+    }
+    set inside 0
+    foreach cell [get_fanin -to $data -startpoints_only -only_cells -flat] {
+      if {[string first $path. [get_full_name $cell]] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set first_stages [$inst getName] $path
+      incr found
+    }
+  }
+  if {!$found} {
+    error "scan stitch: synchronizer $path has no first stage among the scan elements"
+  }
+}
+puts "scan stitch: [dict size $first_stages] synchronizer first stages in [llength $synchronizers] instances of [join $synchronizer_modules { and }]"
+
 # placement order: a serpentine of stripes down the north band, of columns across the macro row and
 # its channels, and of stripes down the south band, so that no chain crosses a macro but at its ends
 set core [$block getCoreArea]
@@ -180,7 +245,7 @@ foreach clock $falling_clocks {
   }
   set rising [dict get $groups [list $clock rise]]
   foreach inst $rising {
-    if {![string match *meta_q* [$inst getName]]} {
+    if {![dict exists $first_stages [$inst getName]]} {
       lappend leading [list $clock lead] [list $inst]
       dict set groups [list $clock rise] [lsearch -all -inline -not -exact $rising $inst]
       break
@@ -203,9 +268,9 @@ set groups [dict merge $groups $leading]
 set small {}
 foreach group $sequence {
   set list [dict get $groups $group]
-  if {[string match *meta_q* [[lindex $list end] getName]]} {
+  if {[dict exists $first_stages [[lindex $list end] getName]]} {
     for {set k [expr {[llength $list] - 2}]} {$k >= 0} {incr k -1} {
-      if {![string match *meta_q* [[lindex $list $k] getName]]} {
+      if {![dict exists $first_stages [[lindex $list $k] getName]]} {
         set list [lreplace [lreplace $list $k $k [lindex $list end]] end end [lindex $list $k]]
         break
       }
@@ -236,12 +301,12 @@ foreach chain $sequence {
 set moved 0
 dict for {chain list} $members {
   set last [lindex $list end]
-  if {![string match *meta_q* [$last getName]]} {
+  if {![dict exists $first_stages [$last getName]]} {
     continue
   }
   for {set k [expr {[llength $list] - 2}]} {$k >= 0} {incr k -1} {
     set other [lindex $list $k]
-    if {![string match *meta_q* [$other getName]] && [domain $other] eq [domain $last]} {
+    if {![dict exists $first_stages [$other getName]] && [domain $other] eq [domain $last]} {
       dict set members $chain [lreplace [lreplace $list $k $k $last] end end $other]
       incr moved
       break
