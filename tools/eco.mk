@@ -40,8 +40,11 @@ $(ECO_SYNTH)/rda.v: $(ECO_SYNTH)/inputs.sha
 # the ECO layout: the release layout's final DEF is the start, and its chains stand unchanged
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_CONE := $(ECO_DIR)/cone
-ECO_START := $(FLOW_BUILD)/final.def
-ECO_START_NETLIST := $(FLOW_BUILD)/final.v
+# The release layout is named by its own folder, so that checks that point FLOW_BUILD at the ECO's
+# layout never take that for the start.
+RELEASE_FLOW := $(BUILD)/flow
+ECO_START := $(RELEASE_FLOW)/final.def
+ECO_START_NETLIST := $(RELEASE_FLOW)/final.v
 ECO_REGISTERS ?= $(ECO_CONE)/registers.txt
 ECO_LAYPNR = CLOCK_TREE_BUILT=1 DESIGN_NAME=rda NETLIST=$(ECO_SYNTH)/rda.v $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
@@ -90,12 +93,12 @@ $(ECO_FLOW)/9_eco.def: $(ECO_FLOW)/9_eco.sha
 # fill, the netlist and the chain definitions, which the ECO leaves as they are
 eco-layout: $(ECO_FLOW)/final.def
 $(ECO_FLOW)/final.sha: $(ECO_FLOW)/9_eco.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/route.tcl $< $(addprefix $(FLOW_BUILD)/,scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv),$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/route.tcl $< $(addprefix $(RELEASE_FLOW)/,scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv),$(FLOW_TOOL))
 $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.sha
 	$(call eco_stage,$<,final.log,ROUTE_STEP=final REPORTS_DIR=$(ECO_FLOW)/reports/final IN_DEF=$(ECO_FLOW)/9_eco.def \
 	  OUT_DEF=$@ OUT_NETLIST=$(ECO_FLOW)/final.v SDC_FILE=$(LATE_SDC) CORNERS="SS FF" ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	  $(ECO_LAYPNR) flow/route.tcl && $(WITHOUT_CHAINS) -i $@ && \
-	  cp $(addprefix $(FLOW_BUILD)/,scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv) $(ECO_FLOW)/)
+	  cp $(addprefix $(RELEASE_FLOW)/,scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv) $(ECO_FLOW)/)
 
 eco-gds: $(ECO_FLOW)/final.gds
 $(ECO_FLOW)/gds.sha: $(ECO_FLOW)/final.def FORCE
