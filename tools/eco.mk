@@ -109,9 +109,9 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.sha
 	@tail -1 $(ECO_FLOW)/logs/gds.log
 
 # the project's own checks, the chain trace and the BIST run on the ECO layout, each in folders of its own
-ECO_CHECKS := FLOW_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO_DIR)/checks BIST_DIR=$(ECO_DIR)/bist-netlist
+ECO_CHECKS := -o $(ECO_FLOW)/final.def FLOW_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO_DIR)/checks BIST_DIR=$(ECO_DIR)/bist-netlist
 .PHONY: eco-checks handoff-eco check-handoff-eco eco-views
-eco-checks:
+eco-checks: $(ECO_FLOW)/final.def
 	@status=0; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) check-chains || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) own-checks || status=1; \
