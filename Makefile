@@ -68,11 +68,18 @@ ci:
 # bars instead and compares its figures with that record.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
-# Release 1.0 is built and judged first, then the ECO of revision 2 on its layout.
+# Release 1.0 is built first, then the ECO of revision 2 on its layout. The two sign-off runs go side by
+# side, each in its own folder, and so do the project's checks of the two layouts; each log is shown
+# when its run ends.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 signoff: gds handoff-chains handoff eco-gds handoff-eco
-	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-chains own-checks check-handoff bist-netlist || status=1; \
-	$(MAKE) --no-print-directory eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; cat $(SIGNOFF_LOGS)/rda.log; \
+	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/rda_eco.log; \
+	$(MAKE) -k --no-print-directory check-chains own-checks check-handoff bist-netlist > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
+	$(MAKE) -k --no-print-directory eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad > $(SIGNOFF_LOGS)/eco-checks.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; cat $(SIGNOFF_LOGS)/checks.log; \
+	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/eco-checks.log; \
 	exit $$status
