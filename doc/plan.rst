@@ -888,8 +888,9 @@ before the layout ran.
    * - nets rerouted
      - 68
      - 15 start nets whose pins change (9 leaves, 4 old D nets, 2 inputs of
-       swept cells) and 19 new nets, doubled because the router may move
-       neighbouring wires
+       swept cells), 19 new nets and the 5 output nets of the swept cells,
+       39 in all, with the rest left for neighbouring wires that the router
+       may move
 
 The ECO netlist is then compared with the final netlist of release 1.0 by
 an equivalence run that passes only where the points that differ are read
