@@ -171,15 +171,35 @@ check-parasitics: check-layout
 	    && mv $(CHECKS_DIR)/final.spef.new $(CHECKS_DIR)/final.spef && cp $(CHECK_DEF) $(CHECKS_DIR)/final.spef.def || { echo "FAIL parasitics: extraction failed"; tail -5 $(CHECKS_DIR)/extract.log; exit 1; }; \
 	fi
 
-# clocks_session: out folder, constraints folder, mode, corner
+# The kit makes the clock gate's falling arc from CLK to GCLK conditional on ENA + !ENA * SE, and leaves
+# its rising arc without a condition. OpenSTA takes that arc for the default and turns it off whenever
+# case analysis makes a condition of the pair true, as scan_en does in shift, so the gated registers get
+# no rising edge. The clock sessions read a copy of the sequential cells without that one condition,
+# which is how sign-off reads the gates, and every clock gate must lose exactly one.
+CLOCK_LIBERTY_DIR := $(CHECKS_DIR)/liberty
+CLOCK_LIBERTY := $(foreach vt,LVT SLVT,$(foreach corner,$(CHECK_CORNERS),$(CLOCK_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(CLOCK_LIBERTY): $(CLOCK_LIBERTY_DIR)/%: $(PLATFORM_DIR)/lib/NLDM/% tools/checks.mk
+	@mkdir -p $(@D)
+	@awk '/^ *cell \(/ { gate = /cell \(ICG/; gates += gate } \
+	  gate && /^ *pin \(GCLK\)/ { output_depth = depth + 1 } \
+	  output_depth && /^ *timing \(\)/ { arc_depth = depth + 1 } \
+	  arc_depth && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ { dropped++; next } \
+	  { print; depth += gsub(/\{/, "{") - gsub(/\}/, "}") } \
+	  depth < output_depth { output_depth = 0 } \
+	  depth < arc_depth { arc_depth = 0 } \
+	  END { if (gates == 0 || dropped != gates) { print "FAIL clocks: $(<F) has " gates " clock gates and " dropped " conditions dropped" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@.new
+	@mv $@.new $@
+
+# clocks_session: out folder, constraints folder, mode, corner, sequential cells
 clocks_session = CHECKS_DIR=$(1) MODE=$(3) CORNER=$(4) IN_DEF=$(CHECK_DEF) SDC_FILE=$(2)/rda_$(3).sdc SPEF=$(CHECKS_DIR)/final.spef \
-  $(CHECK_OPENROAD) flow/check_clocks.tcl > $(1)/$(3)_$(4).log 2>&1
+  SEQ_LIBERTY_DIR=$(5) $(CHECK_OPENROAD) flow/check_clocks.tcl > $(1)/$(3)_$(4).log 2>&1
 
 # one session for each mode and corner, two at a time
 CLOCK_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
-check-clocks: check-parasitics
+check-clocks: check-parasitics $(CLOCK_LIBERTY)
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@printf '%s\n' $(CLOCK_SESSIONS) | tr : ' ' | xargs -P 2 -L 1 sh -c '$(call clocks_session,$(CHECKS_DIR)/clocks,constraints,$$0,$$1)'; \
+	@printf '%s\n' $(CLOCK_SESSIONS) | tr : ' ' | xargs -P 2 -L 1 sh -c '$(call clocks_session,$(CHECKS_DIR)/clocks,constraints,$$0,$$1,$(CLOCK_LIBERTY_DIR))'; \
 	failed=0; for session in $(CLOCK_SESSIONS); do \
 	  log=$(CHECKS_DIR)/clocks/$$(echo $$session | tr : _).log; \
 	  grep -h "^clocks:" $$log; \
@@ -191,20 +211,42 @@ check-clocks: check-parasitics
 	echo "PASS clocks: $(words $(CLOCK_SESSIONS)) sessions of $(words $(CHECK_MODES)) modes at $(CHECK_CORNERS); largest skew $$(worst skew),\
 	 latest insertion $$(worst 'insertion [0-9.]* to'), worst tree slew $$(worst 'tree slew worst'); no clock path slew limit exceeded"
 
-# the functional constraints with a clock path slew limit of 20 ps on clk
-check-clocks-bad: check-parasitics
+# the functional constraints with a clock path slew limit of 20 ps on clk, and shift with the kit's own
+# sequential cells, whose clock gates pass no rising edge there
+check-clocks-bad: check-parasitics $(CLOCK_LIBERTY)
 	@mkdir -p $(CHECKS_BAD)/constraints
 	@cp constraints/* $(CHECKS_BAD)/constraints/
 	@echo 'set_max_transition -clock_path 20 [get_clocks clk]' >> $(CHECKS_BAD)/constraints/rda_func.sdc
-	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks.log,$(call clocks_session,$(CHECKS_BAD),$(CHECKS_BAD)/constraints,func,SS); \
+	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks.log,$(call clocks_session,$(CHECKS_BAD),$(CHECKS_BAD)/constraints,func,SS,$(CLOCK_LIBERTY_DIR)); \
 	  cat $(CHECKS_BAD)/func_SS.log; grep -q "^PASS" $(CHECKS_BAD)/func_SS.log)
+	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks_gates.log,$(call clocks_session,$(CHECKS_BAD),constraints,shift,SS,$(PLATFORM_DIR)/lib/NLDM); \
+	  cat $(CHECKS_BAD)/shift_SS.log; grep -q "^PASS" $(CHECKS_BAD)/shift_SS.log)
 
-check-ir-mbist: check-parasitics
+# The BIST window's activity, from the TAP running the BIST on the final netlist, dumped again whenever
+# the netlist or the testbench is newer. The simulator writes the switched-off dump's last time at the
+# end of the run, so the dump is cut where it was switched off, and the window alone is the time base.
+ACTIVITY_VCD := $(CHECKS_DIR)/ir/bist_window.vcd
+.PHONY: check-ir-activity
+check-ir-activity: check-layout $(CHECKS_DIR)/kit_cells.v
+	$(call need,ir-mbist,$(CHECK_NETLIST) tests/bist_netlist_tb.sv)
 	@mkdir -p $(CHECKS_DIR)/ir
-	$(call expect_pass,ir-mbist,$(CHECKS_DIR)/ir/ir_mbist.log,CHECKS_DIR=$(CHECKS_DIR)/ir CORNER=SS IN_DEF=$(CHECK_DEF) \
-	  SDC_FILE=constraints/rda_mbist.sdc SPEF=$(CHECKS_DIR)/final.spef $(CHECK_OPENROAD) flow/check_ir_mbist.tcl)
+	@if [ ! -s $(ACTIVITY_VCD) ] || [ $(CHECK_NETLIST) -nt $(ACTIVITY_VCD) ] || [ tests/bist_netlist_tb.sv -nt $(ACTIVITY_VCD) ]; then \
+	  rm -f $(ACTIVITY_VCD); \
+	  $(call sim_list,$(CHECK_NETLIST),tests/bist_netlist_tb.sv) > $(CHECKS_DIR)/ir/bist_window.f; \
+	  $(call CHECK_SIM,bist_netlist_tb) $(CHECKS_DIR)/ir/bist_window.f +vcd=$(ACTIVITY_VCD).raw > $(CHECKS_DIR)/ir/bist_window.log 2>&1 \
+	    && grep -q "^PASS bist-netlist" $(CHECKS_DIR)/ir/bist_window.log && grep -q '^\$$dumpoff' $(ACTIVITY_VCD).raw \
+	    || { echo "FAIL ir-mbist: the BIST run gave no activity"; tail -3 $(CHECKS_DIR)/ir/bist_window.log; exit 1; }; \
+	  sed '/^\$$dumpoff/,$$d' $(ACTIVITY_VCD).raw > $(ACTIVITY_VCD).new && mv $(ACTIVITY_VCD).new $(ACTIVITY_VCD) && rm $(ACTIVITY_VCD).raw; \
+	fi
+	@grep -h "^bist-netlist: activity" $(CHECKS_DIR)/ir/bist_window.log
+
+# ir_mbist_session: out folder, other settings
+ir_mbist_session = mkdir -p $(1) && $(2) CHECKS_DIR=$(1) CORNER=SS IN_DEF=$(CHECK_DEF) SDC_FILE=constraints/rda_mbist.sdc \
+  SPEF=$(CHECKS_DIR)/final.spef ACTIVITY_VCD=$(ACTIVITY_VCD) $(CHECK_OPENROAD) flow/check_ir_mbist.tcl
+
+check-ir-mbist: check-parasitics check-ir-activity
+	$(call expect_pass,ir-mbist,$(CHECKS_DIR)/ir/ir_mbist.log,$(call ir_mbist_session,$(CHECKS_DIR)/ir))
 
 # ten times the BIST power in every macro
-check-ir-mbist-bad: check-parasitics
-	$(call expect_refusal,ir-mbist,$(CHECKS_BAD)/ir_mbist.log,mkdir -p $(CHECKS_BAD)/ir && MACRO_MW=30 CHECKS_DIR=$(CHECKS_BAD)/ir CORNER=SS \
-	  IN_DEF=$(CHECK_DEF) SDC_FILE=constraints/rda_mbist.sdc SPEF=$(CHECKS_DIR)/final.spef $(CHECK_OPENROAD) flow/check_ir_mbist.tcl)
+check-ir-mbist-bad: check-parasitics check-ir-activity
+	$(call expect_refusal,ir-mbist,$(CHECKS_BAD)/ir_mbist.log,$(call ir_mbist_session,$(CHECKS_BAD)/ir,MACRO_MW=30))
