@@ -111,29 +111,22 @@ foreach clock [get_clocks *] {
     continue
   }
 
-  # Insertion of the rising edge at each clock pin, counted from the source edge that causes it. Under
-  # case analysis the timer can disable the rising arc of a clock gate whose test enable is constant,
-  # so such a pin is read on its falling edge instead, and counted.
+  # Insertion of the rising edge at each clock pin, counted from the source edge that causes it. A pin
+  # that the rising edge does not reach is a fault, such as one behind a clock gate whose rising arc the
+  # timer has turned off under case analysis.
   set insertion {}
   set unclocked 0
   set unclocked_pins {}
-  set from_fall 0
   foreach {pin inversions} $sinks {
     set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
     if {[string is double -strict $rise] && abs($rise) < 1e6} {
       dict set insertion [get_full_name $pin] [expr {$rise - ($inversions % 2 ? $period / 2.0 : 0.0)}]
-    } elseif {[string is double -strict $fall] && abs($fall) < 1e6} {
-      dict set insertion [get_full_name $pin] [expr {$fall - ($inversions % 2 ? 0.0 : $period / 2.0)}]
-      incr from_fall
-    } else {
-      if {[incr unclocked] <= 2} {
-        lappend unclocked_pins [get_full_name $pin]
-      }
+    } elseif {[incr unclocked] <= 2} {
+      lappend unclocked_pins [get_full_name $pin]
     }
   }
   if {$unclocked} {
-    lappend faults "$name has $unclocked clock pins with no arrival, such as [join $unclocked_pins {, }]"
+    lappend faults "$name has $unclocked clock pins that no rising edge reaches, such as [join $unclocked_pins {, }]"
     continue
   }
   lassign [stats [dict values $insertion]] low high mean
@@ -175,9 +168,9 @@ foreach clock [get_clocks *] {
     lappend faults [format "%s: clock path slew %.1f ps at %s over the limit of %.1f ps" $name $worst_slew $worst_pin $limit]
   }
 
-  puts [format "clocks: %s %s %s: %d clock pins (%d read on the falling edge), insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps;\
+  puts [format "clocks: %s %s %s: %d clock pins, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps;\
 port registers %d, furthest %.1f ps from the mean (%.0f%% of the period is %.1f ps, %s); tree slew worst %.1f ps over %d pins at %s, %s; %d other loads" \
-    $mode $corner $name [dict size $insertion] $from_fall $low $high $mean [expr {$high - $low}] \
+    $mode $corner $name [dict size $insertion] $low $high $mean [expr {$high - $low}] \
     $counted $furthest $spread_pct [expr {$period * $spread_pct / 100.0}] \
     [expr {$furthest <= $period * $spread_pct / 100.0 ? "within" : "outside"}] \
     $worst_slew [expr {[llength $tree] / 2}] $worst_pin [expr {$limit eq "" ? "no -clock_path limit in the constraints" : "limit $limit ps"}] \

@@ -5,14 +5,21 @@ set supply 0.63
 set limit_pct 3.0
 set load_factor 1.25
 set macro_mw [expr {[info exists ::env(MACRO_MW)] ? $::env(MACRO_MW) : 3.0}]
-set activity [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : 0.1}]
 
 # The mesh layers have no entry in the platform's RC table; the value is the one sign-off takes.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-# cells at a stated toggle rate per cycle of their clock, every macro at its BIST power
-set_power_activity -global -activity $activity -duty 0.5
+# Cells at the activity of the BIST run through the TAP on the final netlist, every macro at its BIST
+# power. The dump covers the BIST window alone, and every pin must take its activity from it.
+with_output_to_variable annotation {read_vcd -scope bist_netlist_tb/dut $::env(ACTIVITY_VCD)}
+with_output_to_variable coverage {report_activity_annotation}
+puts $annotation
+puts $coverage
+if {![regexp {Annotated (\d+) pin activities} $annotation -> annotated] || $annotated == 0
+    || ![regexp {unannotated\s+(\d+)} $coverage -> unannotated] || $unannotated != 0} {
+  error "ir-mbist: the BIST run does not give every pin its activity"
+}
 report_power
 set scene [sta::cmd_scene]
 set design_mw [expr {1e3 * [lindex [sta::design_power $scene] 3]}]
@@ -97,8 +104,8 @@ foreach net {VDD VSS} {
     set failed 1
   }
 }
-set figure [format "%s; limit %.1f%% of %.2f V (%.1f mV); load %.1f mW: %d macros at %.1f mW, cells %.1f mW at activity %.2f in the mbist mode, %s corner" \
-  [join $lines "; "] $limit_pct $supply [expr {10.0 * $limit_pct * $supply}] $load_mw $macros $macro_mw $cells_mw $activity $corner]
+set figure [format "%s; limit %.1f%% of %.2f V (%.1f mV); load %.1f mW: %d macros at %.1f mW, cells %.1f mW at the BIST run's activity on %d pins in the mbist mode, %s corner" \
+  [join $lines "; "] $limit_pct $supply [expr {10.0 * $limit_pct * $supply}] $load_mw $macros $macro_mw $cells_mw $annotated $corner]
 if {$failed} {
   puts "FAIL ir-mbist: $figure"
   exit 1

@@ -5,10 +5,16 @@ set corner $::env(CORNER)
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef} {
   read_lef $platform/lef/$lef
 }
+
+# sequential cells from SEQ_LIBERTY_DIR where a check names a copy of them
 foreach vt {LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    set library $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    if {[string match SEQ_* $group] && [info exists ::env(SEQ_LIBERTY_DIR)]} {
+      set library $::env(SEQ_LIBERTY_DIR)/[file tail $library]
+    }
+    read_liberty $library
   }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib

@@ -126,6 +126,21 @@ module bist_netlist_tb;
     end
   end
 
+  // Activity for the power session: every net of the netlist from the cmd_ready fall that starts the
+  // BIST to its return. The dump is switched off there, and its tail is cut off before it is read.
+  initial begin
+    string dump_file;
+    if ($value$plusargs("vcd=%s", dump_file)) begin
+      wait (ready_watch);
+      @(negedge cmd_ready);
+      $dumpfile(dump_file);
+      $dumpvars(0, dut);
+      @(posedge cmd_ready);
+      $display("bist-netlist: activity dumped for %0d clk cycles", ready_low_longest);
+      $dumpoff;
+    end
+  end
+
   // tap: tms and tdi change on the falling edge, tdo is read just ahead of the rising edge
   task automatic tap_step(input bit mode, input bit data_in, output logic data_out);
     tms = mode;
