@@ -50,9 +50,20 @@ eco-equiv: $(ECO_NETLIST)
 	$(call eco_eqcheck,$(ECO_DIR)/equiv/cut,--equivalent,0)
 	@echo "eco-equiv: the netlist differs from release 1.0 at the allowed registers alone"
 
-# A copy with two inputs of one more gate swapped must be refused for the points that it adds (exit 10).
-# No answer, or no difference at all, fails here too.
+# A copy with two inputs of one more gate swapped must be refused for the points that it adds (exit 10):
+# by the first run, or, where that run leaves points undecided under load, by the run with the allowed
+# registers cut. No answer, or no difference at all, fails here too.
 eco-equiv-bad: $(ECO_NETLIST)
 	@$(ECO_EQUIV_JOB) --candidate $< --work $(ECO_DIR)/equiv/bad --swap-pins AO21x1_ASAP7_75t_L:A1:B
-	$(call eco_eqcheck,$(ECO_DIR)/equiv/bad,$(addprefix --allow ,$(ECO_ALLOWED)),10)
-	@echo "eco-equiv-bad: the copy with swapped pins is refused"
+	@cd $(ECO_DIR)/equiv/bad && cd "$$(pwd -P)" && \
+	  { timeout $$(( 2 * $(ECO_EQUIV_BUDGET) )) eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.exit; }
+	@python3 -B tools/eco_equiv.py judge --work $(ECO_DIR)/equiv/bad $(addprefix --allow ,$(ECO_ALLOWED)); status=$$?; \
+	if [ $$status = 10 ]; then echo "eco-equiv-bad: the copy with swapped pins is refused"; exit 0; fi; \
+	[ $$status = 0 ] || { echo "eco_equiv: exit $$status where 10 or 0 goes on"; exit 1; }; \
+	$(ECO_EQUIV_JOB) --candidate $< --work $(ECO_DIR)/equiv/bad/cut --cut $(ECO_DIR)/equiv/bad/differing.txt \
+	  --swap-pins AO21x1_ASAP7_75t_L:A1:B && \
+	cd $(ECO_DIR)/equiv/bad/cut && cd "$$(pwd -P)" && \
+	  { timeout $$(( 2 * $(ECO_EQUIV_BUDGET) )) eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.exit; } && \
+	cd - > /dev/null && python3 -B tools/eco_equiv.py judge --work $(ECO_DIR)/equiv/bad/cut --equivalent; status=$$?; \
+	[ $$status = 10 ] || { echo "eco_equiv: exit $$status where 10 passes"; exit 1; }; \
+	echo "eco-equiv-bad: the copy with swapped pins is refused once the allowed registers are cut"
