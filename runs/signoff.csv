@@ -16,3 +16,20 @@ rda,setup_slack_ns,0.108998
 rda,synth_cells,40065
 rda,timed_endpoints,132593
 rda,wire_length_um,315794
+rda_eco,bench_channel_gbps,68.29
+rda_eco,bench_idle_latency_cycles,7
+rda_eco,bench_return_bubbles,0
+rda_eco,cell_area_um2,8057.9
+rda_eco,core_area_um2,18790.8
+rda_eco,die_area_um2,18790.8
+rda_eco,die_aspect,2
+rda_eco,excepted_endpoints,743
+rda_eco,exceptions,27
+rda_eco,hold_slack_ns,0.006105
+rda_eco,max_delays_ns,0.937
+rda_eco,period_ns,0.937
+rda_eco,power_mw,78.071
+rda_eco,setup_slack_ns,0.108922
+rda_eco,synth_cells,40177
+rda_eco,timed_endpoints,132603
+rda_eco,wire_length_um,315870
