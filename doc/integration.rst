@@ -523,6 +523,40 @@ On the final netlist of the layout of commit 84f062d, ``cmd_ready`` was low
 for 8,985 cycles, and done was seen at the 24th status read, 8.840 us after
 the start (run signoff-record).
 
+Revision 2
+==========
+
+Revision 2 (release 1.1) is an ECO on the layout of release 1.0. STATUS bits 5
+and 4 show the valid bits of ERRLOG[1] and ERRLOG[0], so that one read gives
+the state of both error logs, and ID reads 0x52444102, against 0x52444101 in
+revision 1. Nothing else changes at the ports or registers (interface
+specification, Registers). ``make handoff-eco`` builds the views of revision 2
+into build/handoff-eco with the same checks as release 1.0's, and
+``make eco-views`` compares each with release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.0
+   * - chain definitions and tables
+     - equal, byte for byte
+   * - LEF abstract
+     - size and every pin shape equal. The obstructions follow the block's
+       wires, and the rerouted nets change them by 0.70 um2 on M3, 16.06 um2 on M5, 4.22 um2 on M6, 1.07 um2 on M7 and 0.05 um2 on each implant layer.
+   * - SDC of the five modes
+     - equal but for the reference register of the port budgets
+       (``u_sub1.u_queue.g_entry[2].entry_q[69]`` in place of ``[9]``), which
+       lies nearest the mean arrival of ``clk``
+   * - timing models
+     - area 10,809.8 um2 against 10,808.8 um2, and every table within 5.6 ps (the ``tms`` constraints at SS) of release 1.0's
+   * - GDS, netlists and parasitics
+     - differ by the ECO's cells and wires
+
+The chip can therefore keep its floorplan, pin connections and power grid
+for revision 2, and must take the new netlist, parasitics, timing models and
+GDS.
+
 Limits of what was judged
 =========================
 
