@@ -342,7 +342,10 @@ Each subchannel has five 16-bit saturating counters, listed in the register
 map: corrected transfers (status 1), uncorrectable transfers (status 2),
 missing transfers (status 3, two for a missing burst), unexpected phases and
 protocol errors (a busy slot, an overlap, a latency write below the
-minimum). A transfer counts when it enters the return queue. Unexpected
+minimum). A transfer counts when it enters the return queue. Seen from the
+register port, a read sampled at the edge at which the transfer enters the
+return queue does not count it yet, and the counter holds it from the next
+edge. Unexpected
 phases and overlaps are judged 4 cycles after the edge that samples their DFI
 cycle, so that a burst announced up to 3 cycles late still covers its phases.
 With five or more bursts starting in one cycle these two counts can come out
@@ -354,7 +357,8 @@ The error log of a subchannel captures the first uncorrectable transfer after
 the log was cleared, at its lowest uncorrectable beat. It holds the slot, the
 rank and bank group of the command, the beat (0 to 15 within the burst) and
 the syndrome of that beat. The log is loaded one cycle after the transfer's
-uncorrectable event. A write of any data to the log clears only its valid
+uncorrectable event, so a read sees it from the edge after the one at which
+the counter takes that event. A write of any data to the log clears only its valid
 bit, and the other fields keep their values.
 
 Registers
@@ -622,11 +626,14 @@ Coinciding requests
        port, every event is counted exactly once, before or after a clear.
    * - log load and log clear in one ``clk`` cycle
      - The clear comes first, and the log then holds that transfer.
-   * - log load or log clear and a read of STATUS or ERRLOG[s] in one
-       ``clk`` cycle
+   * - log load and a read of STATUS or ERRLOG[s] in one ``clk`` cycle
      - The read returns the valid bit as the log holds it just after the
-       read's sampling edge, so a load at that edge reads 1 and a clear 0.
-       STATUS bit 4+s and ERRLOG[s] bit 31 sampled at one edge are equal.
+       read's sampling edge, so a load at that edge reads 1. STATUS bit 4+s
+       and ERRLOG[s] bit 31 sampled at one edge are always equal.
+   * - log clear and a read of STATUS or ERRLOG[s]
+     - Cannot meet. The clear is a register write, and the register port
+       performs one access at a time, so a read samples the log either
+       before the clear or after it.
    * - counter at 0xFFFF and a further event
      - The counter stays at 0xFFFF.
    * - command to a busy slot
