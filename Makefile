@@ -72,14 +72,18 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 # side, each in its own folder, and so do the project's checks of the two layouts; each log is shown
 # when its run ends.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+# The layouts are built by then, and the two check runs must not both walk the stages' stamps, which
+# each rewrites: one such run stopped on the other's half-written stamp.
+HOLD_LAYOUTS = -o $(FLOW_BUILD)/final.def -o $(BUILD)/eco/flow/final.def
 signoff: gds handoff-chains handoff eco-gds handoff-eco
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda_eco.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; cat $(SIGNOFF_LOGS)/rda.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/rda_eco.log; \
-	$(MAKE) -k --no-print-directory check-chains own-checks check-handoff bist-netlist > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
-	$(MAKE) -k --no-print-directory eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad > $(SIGNOFF_LOGS)/eco-checks.log 2>&1 & eco=$$!; \
+	$(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) check-chains own-checks check-handoff bist-netlist > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
+	$(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad > $(SIGNOFF_LOGS)/eco-checks.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; cat $(SIGNOFF_LOGS)/checks.log; \
 	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/eco-checks.log; \
 	exit $$status
