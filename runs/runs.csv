@@ -13,3 +13,5 @@ eco,2026-12-24,6e2be69,eco,2.5,0,6.1,0,0,,,ECO stage on the routed layout of 24a
 lockups,2026-12-24,fd7b84d,routed,94.0,0,6.1,0,0,,47176,chain 15 led by one rising TAP flop and a latch into the falling ones; 3 lockups none opening on its capture edge of another clock; scan shift 2057 bits none wrong
 signoff-record,2026-12-24,84f062d,whole sign-off,109.0,0,6.1,0,0,18790.8,47176,SIGNOFF PASS 28 passed with --record from a clean clone; own checks hand-off checks and BIST netlist all pass; IR VDD 1.54% VSS 1.87%; 3093 hold cells
 release,2026-12-24,c60d26d,whole sign-off,109.0,0,6.1,0,0,18790.8,47176,release 1.0: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS 29 passed with the record compared; own checks hand-off checks and BIST netlist pass
+record-1.1,2026-12-24,b2ef5cc,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,revision 2 as an ECO on release 1.0: SIGNOFF PASS rda 28 and rda_eco 29 with --record; frozen 19 added 5 removed 0 moved 41 nets rerouted; ECO own checks did not start (Makefile race) and passed alone
+release-1.1,2026-12-24,534e157,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,release 1.1: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS rda 29 and rda_eco 30 with the record compared; make exited 1 on the Makefile race of the ECO own checks

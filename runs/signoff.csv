@@ -28,7 +28,7 @@ rda_eco,exceptions,27
 rda_eco,hold_slack_ns,0.006105
 rda_eco,max_delays_ns,0.937
 rda_eco,period_ns,0.937
-rda_eco,power_mw,78.071
+rda_eco,power_mw,78.0053
 rda_eco,setup_slack_ns,0.108922
 rda_eco,synth_cells,40177
 rda_eco,timed_endpoints,132603
