@@ -19,7 +19,8 @@ Verdicts of run record-1.1 (a clean clone of b2ef5cc, ``make signoff``)::
     eco-equiv: the netlist differs from release 1.0 at the allowed registers alone
     eco-equiv-bad: the copy with swapped pins is refused
 
-The release run of 534e157 and what failed in both runs are in runs/release-1.1.rst.
+The release runs (534e157, which exited 1 on the check runs' race, and b5833f9, which ended with
+exit 0) and what failed on the way are in runs/release-1.1.rst.
 
 Patch and cone
 --------------

@@ -15,3 +15,4 @@ signoff-record,2026-12-24,84f062d,whole sign-off,109.0,0,6.1,0,0,18790.8,47176,S
 release,2026-12-24,c60d26d,whole sign-off,109.0,0,6.1,0,0,18790.8,47176,release 1.0: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS 29 passed with the record compared; own checks hand-off checks and BIST netlist pass
 record-1.1,2026-12-24,b2ef5cc,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,revision 2 as an ECO on release 1.0: SIGNOFF PASS rda 28 and rda_eco 29 with --record; frozen 19 added 5 removed 0 moved 41 nets rerouted; ECO own checks did not start (Makefile race) and passed alone
 release-1.1,2026-12-24,534e157,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,release 1.1: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS rda 29 and rda_eco 30 with the record compared; make exited 1 on the Makefile race of the ECO own checks
+release-1.1b,2026-12-24,b5833f9,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,release 1.1: make signoff RELEASE=1 from a clean clone exit 0 in 6943 s; SIGNOFF PASS rda 29 and rda_eco 30 with the record compared; frozen 7/7 goals 9/9; own checks of both layouts hand-off checks eco-views eco-equiv and BIST netlist pass
