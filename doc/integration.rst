@@ -47,8 +47,13 @@ definitions, the scripts, the constraints or the tools differ.
      - a block of the die's size. Signal pins lie at their layout shapes, on
        M5 on the south and north edges and on M4 on the west and east
        edges. ``VDD`` and ``VSS`` are the M9 straps under the bumps'
-       feed squares. Obstructions cover M1 to M9, except M1 to M5 over the
-       keep-out.
+       feed squares. The obstructions follow the block's own shapes layer
+       by layer, and none lies on M1 to M5 over the keep-out. Of the
+       block's area they cover 91.7% of M1, 93.4% of M2, 88.1% of M3,
+       86.1% of M4, 75.7% of M5, 78.4% of M6, 50.7% of M7, 97.8% of M8 and
+       98.4% of M9 (views of run release-1.1b, both revisions). The gaps
+       are free in the abstract, but a top that routes through them
+       depends on the block's revision (Revision 2 below).
    * - timing models
      - ``rda_SS.lib``, ``rda_TT.lib``, ``rda_FF.lib``
      - the block as one cell in the functional mode, at the slow corner
@@ -140,8 +145,11 @@ The PHY's process and voltage monitor goes into the block's keep-out, the
 25 um by 25 um square at the south-west corner. The block has no cells there
 and no routing on M1 to M5, but its wiring on M6 to M9 passes over it. The
 monitor must therefore keep to M1 to M5 and tolerate that wiring above it.
-The block obstructs M1 to M5 everywhere else, so the monitor's connections
-must leave the keep-out through the west or the south edge.
+Outside the keep-out the abstract obstructs M1 to M5 wherever the block has
+shapes (75.7% to 93.4% of each layer). The monitor's connections should leave
+the keep-out through the west or the south edge rather than through the gaps,
+which follow the block's wiring and can change with any revision, as they do
+in revision 2.
 
 An instance may be mirrored or rotated as its PHY requires, provided that the
 bump rule below holds in the block's own coordinates.
@@ -542,8 +550,12 @@ into build/handoff-eco with the same checks as release 1.0's, and
    * - chain definitions and tables
      - equal, byte for byte
    * - LEF abstract
-     - size and every pin shape equal. The obstructions follow the block's
-       wires, and the rerouted nets change them by 0.70 um2 on M3, 16.06 um2 on M5, 4.22 um2 on M6, 1.07 um2 on M7 and 0.05 um2 on each implant layer.
+     - size and every pin shape equal, obstructions not. They follow the
+       block's wires, and the rerouted nets newly obstruct eight areas that
+       release 1.0's abstract leaves free: 13.59 um2 in five on M5, 4.22 um2
+       in two on M6 and 0.72 um2 in one on M7 (listed below), beside 0.05 um2
+       of each SLVT implant. They free 2.47 um2 on M5, 0.70 um2 on M3,
+       0.35 um2 on M7 and 0.05 um2 of each LVT implant.
    * - SDC of the five modes
      - equal but for the reference register of the port budgets
        (``u_sub1.u_queue.g_entry[2].entry_q[69]`` in place of ``[9]``), which
@@ -554,8 +566,29 @@ into build/handoff-eco with the same checks as release 1.0's, and
      - differ by the ECO's cells and wires
 
 The chip can therefore keep its floorplan, pin connections and power grid
-for revision 2, and must take the new netlist, parasitics, timing models and
-GDS.
+for revision 2, and must take the new netlist, parasitics, timing models,
+LEF and GDS. A top that routes over the block through the gaps of release
+1.0's abstract must be checked again with revision 2's, since its wires may
+now meet the block's in these areas (x and y of the lower left and upper
+right corner in um, block coordinates; ``make eco-views`` prints them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - areas that revision 2 obstructs and release 1.0 does not
+   * - M5
+     - (162.168, 64.405) (163.680, 64.453); (163.176, 80.771) (163.368,
+       81.132); (164.976, 64.355) (165.096, 64.547); (166.392, 67.427)
+       (167.904, 73.667); (166.440, 63.779) (168.096, 67.252)
+   * - M6
+     - (156.651, 74.208) (159.013, 75.841); (163.333, 81.088) (165.779,
+       81.241)
+   * - M7
+     - (133.408, 66.549) (134.080, 69.237)
+
+A top that keeps its wires off the block, or takes the abstract's
+obstructions as covering whole layers, needs no such check.
 
 Limits of what was judged
 =========================

@@ -78,7 +78,18 @@ def main():
             if kind == "pin":
                 faults.append(f"pin {name} {text}")
             else:
-                notes.append(f"obstructions {text}")
+                # what the candidate newly obstructs, area by area, is what a chip routed against the
+                # reference's abstract must be checked against; what it frees is harmless
+                added = right - left
+                added.merge()
+                freed = left - right
+                boxes = "; ".join(f"{box.left / 1e3:.3f} {box.bottom / 1e3:.3f} {box.right / 1e3:.3f} "
+                                  f"{box.top / 1e3:.3f}" for box in sorted(
+                                      (polygon.bbox() for polygon in added.each()),
+                                      key=lambda box: (box.left, box.bottom)))
+                notes.append(f"obstructions {text}: {added.area() / 1e6:.3f} um2 in {added.count()} areas "
+                             f"obstructed by the candidate alone" + (f" ({boxes})" if boxes else "") +
+                             f", {freed.area() / 1e6:.3f} um2 by the reference alone")
     pins = len(reference[1])
     obstruction_layers = sorted(layer for (kind, _), layer in reference[2] if kind == "obs")
     if faults:
@@ -88,6 +99,12 @@ def main():
         sys.exit(1)
     for note in notes:
         print(f"lef-compare: {note}")
+    if size_um2 := float(reference[0][0]) * float(reference[0][1]):
+        for layer in obstruction_layers:
+            covered = [abstract[2].get((("obs", ""), layer), db.Region()).area() / 1e6 / size_um2 * 100
+                       for abstract in (reference, candidate)]
+            print(f"lef-compare: obstructions on {layer} cover {covered[0]:.1f}% of the block in the reference "
+                  f"and {covered[1]:.1f}% in the candidate")
     verdict = (f"obstructions equal on {len(obstruction_layers)} layers" if not notes else
                f"obstructions differ on {len(notes)} of {len(obstruction_layers)} layers")
     print(f"PASS lef-compare: size {reference[0][0]} x {reference[0][1]} um and {pins} pins with the same shapes "

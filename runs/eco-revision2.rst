@@ -113,6 +113,14 @@ the same size and the same shape for each of the 1,318 pins, but its obstruction
     lef-compare: obstructions on M7: 1.066 um2 covered by one abstract alone
     PASS lef-compare: size 193.86 x 96.93 um and 1318 pins with the same shapes on every layer; obstructions differ on 8 of 13 layers
 
+By direction (flow/compare_lef.py, which now reports each area, run on the views of run
+release-1.1b), revision 2 obstructs eight areas that release 1.0's abstract leaves free (13.594 um2 in five on
+M5, 4.217 um2 in two on M6, 0.719 um2 in one on M7, and 0.051 um2 of each SLVT implant), and frees
+2.467 um2 on M5, 0.702 um2 on M3, 0.347 um2 on M7 and 0.051 um2 of each LVT implant. A top routed over
+the block through the gaps of release 1.0's abstract must be checked again in those areas, which
+doc/integration.rst lists. On the metal layers release 1.0's obstructions cover 50.7% (M7) to 98.4%
+(M9) of the block.
+
 A LEF that equals release 1.0's byte for byte would need an abstract whose obstructions do not follow
 the wires, which would also close the routing channels that release 1.0's abstract leaves open; that
 was not made, and the item stays open.
