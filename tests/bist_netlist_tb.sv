@@ -2,7 +2,6 @@
 
 module bist_netlist_tb;
 
-  localparam realtime CLK_PERIOD = 0.9372;
   localparam realtime REG_CLK_PERIOD = 5.0;
   localparam realtime TCK_HALF = 10.0;
   localparam int RST_MIN_CYCLES = 8;
@@ -16,6 +15,7 @@ module bist_netlist_tb;
   localparam bit [3:0] IR_BIST_STATUS = 4'b1001;
   localparam bit [31:0] IDCODE_VALUE = 32'h0DA50001;
 
+  realtime clk_period = 0.9372;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
@@ -75,7 +75,10 @@ module bist_netlist_tb;
   );
 
   // clk and reg_clk run from time 0, tck only while the tap is driven
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
   always #(REG_CLK_PERIOD / 2) reg_clk = ~reg_clk;
 
   string errors [$];
@@ -207,7 +210,7 @@ module bist_netlist_tb;
       end
     join_none
     $display("bist-netlist: clk %.1f ps, reg_clk %.1f ns, tck %.1f ns, test_mode 0, scan_en 0",
-      CLK_PERIOD * 1000.0, REG_CLK_PERIOD, 2 * TCK_HALF);
+      clk_period * 1000.0, REG_CLK_PERIOD, 2 * TCK_HALF);
 
     // power-up: the three resets fall together and rise after their minimum length, tck stopped
     #(0.05);
@@ -216,7 +219,7 @@ module bist_netlist_tb;
     reg_rst_n = 1'b0;
     fork
       #(TRST_MIN) trst_n = 1'b1;
-      #(RST_MIN_CYCLES * CLK_PERIOD) rst_n = 1'b1;
+      #(RST_MIN_CYCLES * clk_period) rst_n = 1'b1;
       #(REG_RST_MIN) reg_rst_n = 1'b1;
     join
     repeat (8) @(posedge clk);
