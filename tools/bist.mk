@@ -12,7 +12,8 @@ BIST_STUCK_LEVEL ?= 1
 BIST_STUCK_NAME = $(word $(shell echo $$(( $(BIST_STUCK_MACRO) + 1 ))),$(BIST_MACROS))
 
 # zero delay: the kit's cell models with their specify blocks off and no SDF
-BIST_SIM = timeout 900 poppy sim --top bist_netlist_tb -nospecify --threads $(BIST_THREADS) --seed 1 -f $(BIST_DIR)/$@.f
+BIST_SIM = timeout 900 poppy sim --top bist_netlist_tb -nospecify --threads $(BIST_THREADS) --seed 1 -f $(BIST_DIR)/$@.f \
+  $(if $(BIST_CLK_PERIOD),+clk_period_ns=$(BIST_CLK_PERIOD))
 
 .PHONY: bist-netlist bist-netlist-run bist-netlist-bad
 

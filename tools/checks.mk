@@ -16,6 +16,7 @@ KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLAT
 CHECK_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 openroad -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_MODES := func shift capture mbist tap
 CHECK_CORNERS := SS FF
+CHECK_CONSTRAINTS ?= constraints
 
 OWN_CHECKS := check-scan-shift check-four-state check-slvt check-clocks check-ir-mbist check-chain-rules check-keepout
 
@@ -178,7 +179,7 @@ check-parasitics: check-layout
 # which is how sign-off reads the gates, and every clock gate must lose exactly one.
 CLOCK_LIBERTY_DIR := $(CHECKS_DIR)/liberty
 CLOCK_LIBERTY := $(foreach vt,LVT SLVT,$(foreach corner,$(CHECK_CORNERS),$(CLOCK_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-$(CLOCK_LIBERTY): $(CLOCK_LIBERTY_DIR)/%: $(PLATFORM_DIR)/lib/NLDM/% tools/checks.mk
+define clock_gate_view
 	@mkdir -p $(@D)
 	@awk '/^ *cell \(/ { gate = /cell \(ICG/; gates += gate } \
 	  gate && /^ *pin \(GCLK\)/ { output_depth = depth + 1 } \
@@ -190,6 +191,9 @@ $(CLOCK_LIBERTY): $(CLOCK_LIBERTY_DIR)/%: $(PLATFORM_DIR)/lib/NLDM/% tools/check
 	  END { if (gates == 0 || dropped != gates) { print "FAIL clocks: $(<F) has " gates " clock gates and " dropped " conditions dropped" > "/dev/stderr"; exit 1 } }' \
 	  $< > $@.new
 	@mv $@.new $@
+endef
+$(CLOCK_LIBERTY): $(CLOCK_LIBERTY_DIR)/%: $(PLATFORM_DIR)/lib/NLDM/% tools/checks.mk
+	$(clock_gate_view)
 
 # clocks_session: out folder, constraints folder, mode, corner, sequential cells
 clocks_session = CHECKS_DIR=$(1) MODE=$(3) CORNER=$(4) IN_DEF=$(CHECK_DEF) SDC_FILE=$(2)/rda_$(3).sdc SPEF=$(CHECKS_DIR)/final.spef \
@@ -199,7 +203,7 @@ clocks_session = CHECKS_DIR=$(1) MODE=$(3) CORNER=$(4) IN_DEF=$(CHECK_DEF) SDC_F
 CLOCK_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
 check-clocks: check-parasitics $(CLOCK_LIBERTY)
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@printf '%s\n' $(CLOCK_SESSIONS) | tr : ' ' | xargs -P 2 -L 1 sh -c '$(call clocks_session,$(CHECKS_DIR)/clocks,constraints,$$0,$$1,$(CLOCK_LIBERTY_DIR))'; \
+	@printf '%s\n' $(CLOCK_SESSIONS) | tr : ' ' | xargs -P 2 -L 1 sh -c '$(call clocks_session,$(CHECKS_DIR)/clocks,$(CHECK_CONSTRAINTS),$$0,$$1,$(CLOCK_LIBERTY_DIR))'; \
 	failed=0; for session in $(CLOCK_SESSIONS); do \
 	  log=$(CHECKS_DIR)/clocks/$$(echo $$session | tr : _).log; \
 	  grep -h "^clocks:" $$log; \
@@ -214,12 +218,12 @@ check-clocks: check-parasitics $(CLOCK_LIBERTY)
 # the functional constraints with a clock path slew limit of 20 ps on clk, and shift with the kit's own
 # sequential cells, whose clock gates pass no rising edge there
 check-clocks-bad: check-parasitics $(CLOCK_LIBERTY)
-	@mkdir -p $(CHECKS_BAD)/constraints
-	@cp constraints/* $(CHECKS_BAD)/constraints/
-	@echo 'set_max_transition -clock_path 20 [get_clocks clk]' >> $(CHECKS_BAD)/constraints/rda_func.sdc
-	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks.log,$(call clocks_session,$(CHECKS_BAD),$(CHECKS_BAD)/constraints,func,SS,$(CLOCK_LIBERTY_DIR)); \
+	@rm -rf $(CHECKS_BAD)/constraints && mkdir -p $(CHECKS_BAD)
+	@cp -r constraints $(CHECKS_BAD)/
+	@echo 'set_max_transition -clock_path 20 [get_clocks clk]' >> $(CHECKS_BAD)/$(CHECK_CONSTRAINTS)/rda_func.sdc
+	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks.log,$(call clocks_session,$(CHECKS_BAD),$(CHECKS_BAD)/$(CHECK_CONSTRAINTS),func,SS,$(CLOCK_LIBERTY_DIR)); \
 	  cat $(CHECKS_BAD)/func_SS.log; grep -q "^PASS" $(CHECKS_BAD)/func_SS.log)
-	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks_gates.log,$(call clocks_session,$(CHECKS_BAD),constraints,shift,SS,$(PLATFORM_DIR)/lib/NLDM); \
+	$(call expect_refusal,clocks,$(CHECKS_BAD)/clocks_gates.log,$(call clocks_session,$(CHECKS_BAD),$(CHECK_CONSTRAINTS),shift,SS,$(PLATFORM_DIR)/lib/NLDM); \
 	  cat $(CHECKS_BAD)/shift_SS.log; grep -q "^PASS" $(CHECKS_BAD)/shift_SS.log)
 
 # The BIST window's activity, from the TAP running the BIST on the final netlist, dumped again whenever
@@ -233,7 +237,8 @@ check-ir-activity: check-layout $(CHECKS_DIR)/kit_cells.v
 	@if [ ! -s $(ACTIVITY_VCD) ] || [ $(CHECK_NETLIST) -nt $(ACTIVITY_VCD) ] || [ tests/bist_netlist_tb.sv -nt $(ACTIVITY_VCD) ]; then \
 	  rm -f $(ACTIVITY_VCD); \
 	  $(call sim_list,$(CHECK_NETLIST),tests/bist_netlist_tb.sv) > $(CHECKS_DIR)/ir/bist_window.f; \
-	  $(call CHECK_SIM,bist_netlist_tb) $(CHECKS_DIR)/ir/bist_window.f +vcd=$(ACTIVITY_VCD).raw > $(CHECKS_DIR)/ir/bist_window.log 2>&1 \
+	  $(call CHECK_SIM,bist_netlist_tb) $(CHECKS_DIR)/ir/bist_window.f +vcd=$(ACTIVITY_VCD).raw \
+	    $(if $(BIST_CLK_PERIOD),+clk_period_ns=$(BIST_CLK_PERIOD)) > $(CHECKS_DIR)/ir/bist_window.log 2>&1 \
 	    && grep -q "^PASS bist-netlist" $(CHECKS_DIR)/ir/bist_window.log && grep -q '^\$$dumpoff' $(ACTIVITY_VCD).raw \
 	    || { echo "FAIL ir-mbist: the BIST run gave no activity"; tail -3 $(CHECKS_DIR)/ir/bist_window.log; exit 1; }; \
 	  sed '/^\$$dumpoff/,$$d' $(ACTIVITY_VCD).raw > $(ACTIVITY_VCD).new && mv $(ACTIVITY_VCD).new $(ACTIVITY_VCD) && rm $(ACTIVITY_VCD).raw; \
@@ -241,11 +246,11 @@ check-ir-activity: check-layout $(CHECKS_DIR)/kit_cells.v
 	@grep -h "^bist-netlist: activity" $(CHECKS_DIR)/ir/bist_window.log
 
 # ir_mbist_session: out folder, other settings
-ir_mbist_session = mkdir -p $(1) && $(2) CHECKS_DIR=$(1) CORNER=SS IN_DEF=$(CHECK_DEF) SDC_FILE=constraints/rda_mbist.sdc \
+ir_mbist_session = mkdir -p $(1) && $(2) CHECKS_DIR=$(1) CORNER=SS IN_DEF=$(CHECK_DEF) SDC_FILE=$(CHECK_CONSTRAINTS)/rda_mbist.sdc \
   SPEF=$(CHECKS_DIR)/final.spef ACTIVITY_VCD=$(ACTIVITY_VCD) $(CHECK_OPENROAD) flow/check_ir_mbist.tcl
 
 check-ir-mbist: check-parasitics check-ir-activity
-	$(call expect_pass,ir-mbist,$(CHECKS_DIR)/ir/ir_mbist.log,$(call ir_mbist_session,$(CHECKS_DIR)/ir))
+	$(call expect_pass,ir-mbist,$(CHECKS_DIR)/ir/ir_mbist.log,$(call ir_mbist_session,$(CHECKS_DIR)/ir,$(if $(MBIST_MACRO_MW),MACRO_MW=$(MBIST_MACRO_MW))))
 
 # ten times the BIST power in every macro
 check-ir-mbist-bad: check-parasitics check-ir-activity
