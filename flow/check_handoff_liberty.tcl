@@ -34,6 +34,27 @@ if {![dict size $resets]} {
   fail "no reset bounded by set_max_delay in $::env(SDC)"
 }
 
+# {late early}: of an output, the arrivals from the clock edge at the port; of an input, the latest
+# arrival that setup allows and the earliest that hold allows. Only after port_slacks, since the timer
+# crashes on an arrival asked for before the constants are known.
+set arc_ports {cmd_ready dfi0_rddata[0]}
+proc arc_times {name} {
+  set pin [sta::get_port_pin [get_ports $name]]
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                    slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      fail "$name has no $property ($value)"
+    }
+    set $property $value
+  }
+  if {[get_property [get_ports $name] direction] eq "output"} {
+    return [list [expr {max($arrival_max_rise, $arrival_max_fall)}] [expr {min($arrival_min_rise, $arrival_min_fall)}]]
+  }
+  return [list [expr {min($arrival_max_rise + $slack_max_rise, $arrival_max_fall + $slack_max_fall)}] \
+    [expr {max($arrival_min_rise - $slack_min_rise, $arrival_min_fall - $slack_min_fall)}]]
+}
+
 proc port_slacks {} {
   set slacks {}
   foreach port [get_ports *] {
@@ -95,6 +116,12 @@ if {$::env(SIDE) eq "flat"} {
     puts $file [join [list $name $bound [get_property [get_ports $name] slack_max] $bounded [llength $ends] [join $outputs ,]] "\t"]
   }
   close $file
+
+  set file [open $out/arcs_$corner.tsv w]
+  foreach name $arc_ports {
+    puts $file [join [list $name {*}[arc_times $name]] "\t"]
+  }
+  close $file
   puts "flat: port slacks of [llength [get_ports *]] ports and paths of [dict size $resets] resets at $corner"
   exit 0
 }
@@ -149,6 +176,26 @@ set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {^(Warning|
 close $file
 if {$status || [llength $warnings]} {
   fail "the constraints did not fit the model: [expr {$status ? $message : [lindex $warnings 0]}]"
+}
+
+# Under a derate statement the top keeps its own derates off the block and applies the statement alone,
+# so that a statement without the block's derate shows.
+set derate [expr {[info exists ::env(DERATE)] ? $::env(DERATE) : ""}]
+if {$derate ne ""} {
+  foreach kind {-cell_delay -cell_check} {
+    foreach side {-early -late} {
+      set_timing_derate $kind $side 1.0 $cells
+    }
+  }
+  log_begin $out/derate_$corner.read.log
+  set status [catch {read_sdc $derate} message]
+  log_end
+  set file [open $out/derate_$corner.read.log]
+  set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {^(Warning|Error)}]
+  close $file
+  if {$status || [llength $warnings]} {
+    fail "the derate statement $derate did not read: [expr {$status ? $message : [lindex $warnings 0]}]"
+  }
 }
 set model_slacks [port_slacks]
 
@@ -255,6 +302,43 @@ foreach line $lines {
   }
 }
 close $report
+
+# One clock to output and one input's checks, model under the derate statement against the layout's
+# paths under the sign-off's derates, within 2 ps either way.
+set arc_figures {}
+if {$derate ne ""} {
+  set tolerance 2.0
+  if {[catch {open $::env(FLAT_ARCS)} file]} {
+    fail "cannot read $::env(FLAT_ARCS)"
+  }
+  set flat_arcs {}
+  foreach line [lsearch -all -inline -not [split [read $file] "\n"] {}] {
+    lassign [split $line "\t"] name late early
+    dict set flat_arcs $name [list $late $early]
+  }
+  close $file
+  foreach name $arc_ports {
+    if {![dict exists $flat_arcs $name]} {
+      fail "arc $name is missing from the layout's figures"
+    }
+    if {[get_property [get_ports $name] direction] eq "output"} {
+      set kinds {{clock to output late} {clock to output early}}
+    } else {
+      set kinds {{setup latest arrival} {hold earliest arrival}}
+    }
+    foreach kind $kinds modelled [arc_times $name] flat [dict get $flat_arcs $name] {
+      if {![string is double -strict $flat]} {
+        fail "arc $name $kind: no figure in the layout's file ($flat)"
+      }
+      set text [format "arc %s %s: model %.2f ps, layout %.2f ps from the clock edge at the port" $name $kind $modelled $flat]
+      lappend arc_figures [format "%s %s %.2f ps (layout %.2f)" $name $kind $modelled $flat]
+      if {abs($modelled - $flat) > $tolerance} {
+        lappend faults "$text, more than $tolerance ps apart"
+      }
+    }
+  }
+}
+
 foreach fault $faults {
   puts "FAIL $label: $fault"
 }
@@ -263,6 +347,10 @@ if {[llength $faults]} {
  -[format %.1f $pessimistic] ps) at $corner"
 }
 set reset_figures [lmap {name slack} $reset_slacks {format "%s %+.1f ps" $name $slack}]
-puts [format "PASS %s: %d port checks at %s within +%.1f / -%.1f ps of the layout; most optimistic %+.2f ps (%s),\
+set verdict [format "PASS %s: %d port checks at %s within +%.1f / -%.1f ps of the layout; most optimistic %+.2f ps (%s),\
  most pessimistic %+.2f ps (%s); resets without an arc in the model, each bound met in the layout (%s)" $label $compared \
   $corner $optimistic $pessimistic {*}[dict get $worst optimistic] {*}[dict get $worst pessimistic] [join $reset_figures {, }]]
+if {$derate ne ""} {
+  append verdict "; under [file tail $derate], within $tolerance ps of the layout: [join $arc_figures {, }]"
+}
+puts $verdict

@@ -22,7 +22,7 @@ foreach corner {SS FF} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/rda_$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/rda_$mode.sdc
 write_sdc -no_timestamp -digits 3 $work/rda_$mode.written.sdc
 
 # the macros' derate comes once for each corner

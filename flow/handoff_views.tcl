@@ -112,5 +112,33 @@ switch $::env(HANDOFF_VIEW) {
     read_sdc $work/rda_func_model.sdc
 
     write_timing_model -library_name rda_$corner -cell_name rda $views/rda_$corner.lib
+
+    # The model writer puts the derates into the check arcs alone, in every form that set_timing_derate
+    # takes, and writes the clock to output and clock tree arcs at nominal delay. Where asked, the derate
+    # that a top must give those arcs is stated beside the models.
+    if {[info exists ::env(DERATE_FILE)] && $::env(DERATE_FILE) ne ""} {
+      set factors {}
+      foreach line $lines {
+        if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+          dict set factors $side $factor
+        }
+      }
+      if {[dict size $factors] != 2} {
+        error "no early and late derate for the whole design in $views/rda_func.sdc"
+      }
+      set file [open $::env(DERATE_FILE) w]
+      puts $file "# rda timing models rda_SS.lib, rda_TT.lib and rda_FF.lib: their setup, hold, pulse width and period"
+      puts $file "# checks carry the block's on-chip variation, but their clock to output and clock tree arcs are at"
+      puts $file "# nominal delay, because the model writer applies derates to checks only. Read this file after the"
+      puts $file "# chip's own derates, so that the block's delays take its derate and its checks take no second one."
+      foreach kind {cell_delay cell_check} {
+        foreach side {early late} {
+          set factor [expr {$kind eq "cell_delay" ? [dict get $factors $side] : 1.0}]
+          puts $file [format "set_timing_derate -%s -%s %.3f \[get_lib_cells {rda_*/rda}\]" $kind $side $factor]
+        }
+      }
+      close $file
+      puts "timing model: derate of the delay arcs stated in $::env(DERATE_FILE)"
+    }
   }
 }
