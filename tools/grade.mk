@@ -139,3 +139,27 @@ grade-equiv-bad: $(GRADE_FLOW)/final.v
 	@$(ECO_EQUIV_JOB) --candidate $< --work $(GRADE_DIR)/equiv-bad --swap-pins AO21x1_ASAP7_75t_L:A1:B
 	$(call eco_eqcheck,$(GRADE_DIR)/equiv-bad,--equivalent,10)
 	@echo "grade-equiv-bad: the copy with swapped pins is refused"
+
+# the grade's hand-off views, built and checked as the releases' are, with the derate statement beside
+# the timing models
+GRADE_HANDOFF := $(BUILD)/handoff-9600
+GRADE_HANDOFF_VARS := HANDOFF_LAYOUT=$(GRADE_FLOW) HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS)
+.PHONY: handoff-9600 check-handoff-9600 grade-views
+handoff-9600: $(GRADE_FLOW)/final.gds
+	@$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
+
+check-handoff-9600:
+	@$(MAKE) --no-print-directory check-handoff $(GRADE_HANDOFF_VARS)
+
+# The grade's LEF against release 1.0's: size and every pin shape equal, the areas that it newly
+# obstructs listed. A copy with one pin moved must be refused.
+grade-views:
+	$(call need,grade-views,$(BUILD)/handoff/rda.lef $(GRADE_HANDOFF)/rda.lef)
+	@$(LEF_COMPARE) $(BUILD)/handoff/rda.lef $(GRADE_HANDOFF)/rda.lef | tee $(GRADE_HANDOFF)/lef_compare.txt; \
+	  grep -q "^PASS lef-compare" $(GRADE_HANDOFF)/lef_compare.txt
+	@mkdir -p $(GRADE_HANDOFF)/checks/bad
+	@awk '/^  PIN reg_ack$$/ { pin = 1 } pin && /^ *RECT / { $$2 = sprintf("%.3f", $$2 - 0.1); pin = 0 } { print }' \
+	  $(GRADE_HANDOFF)/rda.lef > $(GRADE_HANDOFF)/checks/bad/pin_moved.lef
+	@if $(LEF_COMPARE) $(BUILD)/handoff/rda.lef $(GRADE_HANDOFF)/checks/bad/pin_moved.lef > $(GRADE_HANDOFF)/checks/bad/lef_compare.txt; then \
+	  echo "grade-views: a LEF with a pin moved passed"; exit 1; \
+	else echo "grade-views: a LEF with a pin moved refused: $$(grep -m1 '^FAIL' $(GRADE_HANDOFF)/checks/bad/lef_compare.txt)"; fi

@@ -7,6 +7,7 @@ OPENROAD ?= openroad
 STA ?= sta
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_THREADS ?= 3
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
@@ -17,7 +18,14 @@ HANDOFF_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7s
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 HANDOFF_FROM_LAYOUT := final.def final.v final.gds scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv
 HANDOFF_CHAINS := rda.scandef rda_scan_chains.tsv rda_scan_chains_summary.tsv
-HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_sdc.tcl flow/extract_final.tcl $(wildcard constraints/* /opt/signoff/sdc.tcl)
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_sdc.tcl flow/extract_final.tcl \
+  $(sort $(filter %.sdc %.tcl,$(wildcard constraints/* $(HANDOFF_CONSTRAINTS)/*))) $(wildcard /opt/signoff/sdc.tcl)
+
+# The timing models carry the derate in their checks alone, so the derate of their delay arcs is stated
+# beside them in rda_derate.sdc. Releases 1.0 and 1.1 were handed off without it, and their views
+# rebuild byte for byte, so it is written only for constraints of another folder unless asked.
+HANDOFF_DERATE ?= $(if $(filter constraints,$(patsubst %/,%,$(HANDOFF_CONSTRAINTS))),no,yes)
+HANDOFF_DERATE_FILE := $(if $(filter yes,$(HANDOFF_DERATE)),$(HANDOFF_DIR)/rda_derate.sdc)
 HANDOFF_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) timeout 1800 $(LAYPNR) -threads $(HANDOFF_THREADS) \
   -no_splash -exit flow/handoff_views.tcl
 HANDOFF_STA = PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 $(STA) -no_splash -threads 1 -exit
@@ -39,7 +47,8 @@ handoff:
 	fi
 	@mkdir -p $(HANDOFF_WORK)
 	@{ sha256sum $(addprefix $(HANDOFF_LAYOUT)/,$(HANDOFF_FROM_LAYOUT)) $(addprefix handoff/,$(HANDOFF_CHAINS)) $(HANDOFF_SCRIPTS) \
-	  | awk '{ print $$1 }'; $(LAYPNR) -version; $(STA) -version; $(OPENROAD) -version; } > $(HANDOFF_WORK)/inputs.sha
+	  | awk '{ print $$1 }'; echo "constraints $(HANDOFF_CONSTRAINTS), derate statement $(HANDOFF_DERATE)"; \
+	  $(LAYPNR) -version; $(STA) -version; $(OPENROAD) -version; } > $(HANDOFF_WORK)/inputs.sha
 	@if [ -f $(HANDOFF_DIR)/rda.lef ] && cmp -s $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/inputs.done; then \
 	  echo "handoff: inputs unchanged, views in $(HANDOFF_DIR)"; \
 	else \
@@ -70,10 +79,10 @@ handoff-views:
 	  PLATFORM_DIR=$(PLATFORM_DIR) timeout 1800 $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/extract_final.tcl)
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_WORK)/rda.spef $(HANDOFF_DIR)/rda_$$corner.spef; done
 	$(call handoff_step,constraints of $(HANDOFF_MODES) (sta),sdc.log,printf '%s\n' $(HANDOFF_MODES) | xargs -P $(HANDOFF_THREADS) -I{} \
-	  sh -c 'MODE={} HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_{}.log 2>&1 \
+	  sh -c 'MODE={} CONSTRAINTS_DIR=$(HANDOFF_CONSTRAINTS) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_{}.log 2>&1 \
 	  || { echo "mode {} failed"; tail -5 $(HANDOFF_WORK)/sdc_{}.log; exit 1; }')
 	$(call handoff_step,timing models at $(HANDOFF_CORNERS) (laypnr),liberty.log,for corner in $(HANDOFF_CORNERS); do \
-	  echo "corner $$corner"; HANDOFF_VIEW=timing CORNER=$$corner $(HANDOFF_LAYPNR) || exit 1; done)
+	  echo "corner $$corner"; HANDOFF_VIEW=timing CORNER=$$corner DERATE_FILE=$(HANDOFF_DERATE_FILE) $(HANDOFF_LAYPNR) || exit 1; done)
 	@cp $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/inputs.done
 	@cd $(HANDOFF_DIR) && ls -l --block-size=K $$(find . -maxdepth 1 -type f | sort) | awk '{ print "handoff: " $$5 "\t" $$9 }'
 
@@ -167,17 +176,19 @@ liberty_flat = mkdir -p $(1) && \
   SPEF=$(HANDOFF_DIR)/rda_$(2).spef RESETS=$(1)/resets_$(2).tsv OUT_DIR=$(1) $(HANDOFF_STA) flow/check_handoff_liberty.tcl \
   > $(1)/flat_$(2).log 2>&1; grep -h "^FAIL" $(1)/flat_$(2).log
 
-# liberty_model: out folder, model, corner, folder of the layout's figures
+# liberty_model: out folder, model, corner, folder of the layout's figures, derate statement (none for
+# the releases)
 liberty_model = mkdir -p $(1) && \
   SIDE=model CORNER=$(3) LIBERTY=$(2) SDC=$(HANDOFF_DIR)/rda_func.sdc FLAT=$(4)/flat_$(3).tsv RESETS=$(4)/resets_$(3).tsv \
-  OUT_DIR=$(1) $(HANDOFF_STA) flow/check_handoff_liberty.tcl > $(1)/model_$(3).log 2>&1; cat $(1)/model_$(3).log
+  FLAT_ARCS=$(4)/arcs_$(3).tsv DERATE=$(5) OUT_DIR=$(1) $(HANDOFF_STA) flow/check_handoff_liberty.tcl > $(1)/model_$(3).log 2>&1; \
+  cat $(1)/model_$(3).log
 
 # liberty_session: out folder, model, corner; the layout's figures first, then the model's against them
-liberty_session = $(call liberty_flat,$(1),$(3)); $(call liberty_model,$(1),$(2),$(3),$(1))
+liberty_session = $(call liberty_flat,$(1),$(3)); $(call liberty_model,$(1),$(2),$(3),$(1),$(HANDOFF_DERATE_FILE))
 
 check-handoff-liberty:
 	$(call handoff_need,handoff-liberty,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rda_$(corner).lib $(HANDOFF_DIR)/rda_$(corner).spef) \
-	  $(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_DIR)/rda.v)
+	  $(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_DIR)/rda.v $(HANDOFF_DERATE_FILE))
 	@mkdir -p $(HANDOFF_CHECKS)/liberty
 	@printf '%s\n' $(HANDOFF_CORNERS) | xargs -P $(HANDOFF_THREADS) -I{} sh -c \
 	  '{ $(call liberty_session,$(HANDOFF_CHECKS)/liberty,$(HANDOFF_DIR)/rda_{}.lib,{}); } > $(HANDOFF_CHECKS)/liberty_{}.log 2>&1'; \
@@ -208,8 +219,35 @@ check-handoff-liberty-bad:
 	$(call handoff_refusal,handoff-liberty,cmd_ready setup,$(HANDOFF_BAD)/liberty.log,\
 	  $(call liberty_session,$(HANDOFF_BAD)/liberty,$(HANDOFF_BAD)/liberty/rda_SS.lib,SS); grep -q "^PASS" $(HANDOFF_BAD)/liberty/model_SS.log)
 	$(call handoff_refusal,handoff-liberty,reset rst_n has a setup arc to clk,$(HANDOFF_BAD)/liberty_reset.log,\
-	  $(call liberty_model,$(HANDOFF_BAD)/liberty_reset,$(HANDOFF_BAD)/liberty_reset/rda_SS.lib,SS,$(HANDOFF_BAD)/liberty); \
+	  $(call liberty_model,$(HANDOFF_BAD)/liberty_reset,$(HANDOFF_BAD)/liberty_reset/rda_SS.lib,SS,$(HANDOFF_BAD)/liberty,$(HANDOFF_DERATE_FILE)); \
 	  grep -q "^PASS" $(HANDOFF_BAD)/liberty_reset/model_SS.log)
+	$(if $(HANDOFF_DERATE_FILE),@$(MAKE) --no-print-directory check-handoff-liberty-underated)
+
+# Under a derate statement: a slow model written from constraints without the derates, whose checks then
+# lack them, and a statement that leaves the delay arcs at nominal delay. The model is written in a
+# folder of its own that holds the layout, the parasitics and the functional constraints less their
+# derates.
+HANDOFF_UNDERATED := $(HANDOFF_BAD)/underated
+HANDOFF_NOMINAL := $(HANDOFF_BAD)/liberty_nominal
+.PHONY: check-handoff-liberty-underated
+check-handoff-liberty-underated:
+	$(call handoff_need,handoff-liberty,$(HANDOFF_DIR)/rda_SS.spef $(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_WORK)/final.def \
+	  $(HANDOFF_DERATE_FILE) $(HANDOFF_BAD)/liberty/arcs_SS.tsv)
+	@rm -rf $(HANDOFF_UNDERATED) $(HANDOFF_NOMINAL) && mkdir -p $(HANDOFF_UNDERATED)/work $(HANDOFF_NOMINAL)
+	@ln -s $(abspath $(HANDOFF_WORK)/final.def) $(HANDOFF_UNDERATED)/work/final.def
+	@ln -s $(abspath $(HANDOFF_DIR)/rda_SS.spef) $(HANDOFF_UNDERATED)/rda_SS.spef
+	@grep -v '^set_timing_derate' $(HANDOFF_DIR)/rda_func.sdc > $(HANDOFF_UNDERATED)/rda_func.sdc
+	@! cmp -s $(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_UNDERATED)/rda_func.sdc || { echo "$@: no derate to leave out"; exit 1; }
+	@sed '/-cell_delay/ s/ [0-9.]* \[/ 1.000 [/' $(HANDOFF_DERATE_FILE) > $(HANDOFF_NOMINAL)/rda_derate.sdc
+	@! cmp -s $(HANDOFF_DERATE_FILE) $(HANDOFF_NOMINAL)/rda_derate.sdc || { echo "$@: no delay derate to take out"; exit 1; }
+	$(call handoff_refusal,handoff-liberty,arc dfi0_rddata\[0\] setup,$(HANDOFF_BAD)/liberty_underated.log,\
+	  HANDOFF_VIEW=timing CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_UNDERATED) timeout 1800 $(LAYPNR) \
+	  -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff_views.tcl > $(HANDOFF_UNDERATED)/model.log 2>&1 && \
+	  $(call liberty_model,$(HANDOFF_UNDERATED),$(HANDOFF_UNDERATED)/rda_SS.lib,SS,$(HANDOFF_BAD)/liberty,$(HANDOFF_DERATE_FILE)); \
+	  grep -q "^PASS" $(HANDOFF_UNDERATED)/model_SS.log)
+	$(call handoff_refusal,handoff-liberty,arc cmd_ready clock to output late,$(HANDOFF_BAD)/liberty_nominal.log,\
+	  $(call liberty_model,$(HANDOFF_NOMINAL),$(HANDOFF_DIR)/rda_SS.lib,SS,$(HANDOFF_BAD)/liberty,$(HANDOFF_NOMINAL)/rda_derate.sdc); \
+	  grep -q "^PASS" $(HANDOFF_NOMINAL)/model_SS.log)
 
 spef_session = SPEF=$(HANDOFF_DIR)/rda_$(1).spef CORNER=$(1) NETLIST=$(HANDOFF_DIR)/rda.v LOG=$(HANDOFF_CHECKS)/spef_$(1).log \
   $(HANDOFF_STA) flow/check_handoff_spef.tcl
@@ -234,8 +272,8 @@ check-handoff-spef-bad:
 
 # one session for each mode and corner
 SDC_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
-sdc_session = SDC=$(HANDOFF_DIR)/rda_$(1).sdc CORNER=$(2) NETLIST=$(HANDOFF_DIR)/rda.v LOG=$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log \
-  $(HANDOFF_STA) flow/check_handoff_sdc.tcl
+sdc_session = SDC=$(HANDOFF_DIR)/rda_$(1).sdc CONSTRAINTS=$(HANDOFF_CONSTRAINTS)/rda_$(1).sdc CORNER=$(2) NETLIST=$(HANDOFF_DIR)/rda.v \
+  LOG=$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log $(HANDOFF_STA) flow/check_handoff_sdc.tcl
 
 check-handoff-sdc:
 	$(call handoff_need,handoff-sdc,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rda_$(mode).sdc) $(HANDOFF_DIR)/rda.v)
@@ -252,13 +290,15 @@ check-handoff-sdc-bad:
 	$(call handoff_need,handoff-sdc,$(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_DIR)/rda.v)
 	@mkdir -p $(HANDOFF_BAD)
 	@sed '0,/{cmd_valid}/ s//{cmd_valid_missing}/' $(HANDOFF_DIR)/rda_func.sdc > $(HANDOFF_BAD)/rda_func.sdc
-	$(call handoff_refusal,handoff-sdc,cmd_valid_missing,$(HANDOFF_BAD)/sdc.log,SDC=$(HANDOFF_BAD)/rda_func.sdc CORNER=SS \
+	$(call handoff_refusal,handoff-sdc,cmd_valid_missing,$(HANDOFF_BAD)/sdc.log,SDC=$(HANDOFF_BAD)/rda_func.sdc \
+	  CONSTRAINTS=$(HANDOFF_CONSTRAINTS)/rda_func.sdc CORNER=SS \
 	  NETLIST=$(HANDOFF_DIR)/rda.v LOG=$(HANDOFF_BAD)/sdc.log $(HANDOFF_STA) flow/check_handoff_sdc.tcl)
 	@mkdir -p $(HANDOFF_BAD)/reset
 	@awk '!done && /^ *\[get_ports \{rst_n\}\]\\$$/ { done = 1; next } { print }' $(HANDOFF_DIR)/rda_func.sdc > $(HANDOFF_BAD)/reset/rda_func.sdc
 	@! cmp -s $(HANDOFF_DIR)/rda_func.sdc $(HANDOFF_BAD)/reset/rda_func.sdc || { echo "$@: no reset bound to remove"; exit 1; }
 	$(call handoff_refusal,handoff-sdc,port rst_n: the project's constraints carry,$(HANDOFF_BAD)/sdc_reset.log,\
-	  SDC=$(HANDOFF_BAD)/reset/rda_func.sdc CORNER=SS NETLIST=$(HANDOFF_DIR)/rda.v LOG=$(HANDOFF_BAD)/sdc_reset.log \
+	  SDC=$(HANDOFF_BAD)/reset/rda_func.sdc CONSTRAINTS=$(HANDOFF_CONSTRAINTS)/rda_func.sdc CORNER=SS NETLIST=$(HANDOFF_DIR)/rda.v \
+	  LOG=$(HANDOFF_BAD)/sdc_reset.log \
 	  $(HANDOFF_STA) flow/check_handoff_sdc.tcl)
 
 HANDOFF_CHAINS_CHECK = python3 flow/check_handoff_chains.py --netlist $(HANDOFF_DIR)/rda.v --layout $(HANDOFF_WORK) \
