@@ -16,6 +16,23 @@ rda,setup_slack_ns,0.108998
 rda,synth_cells,40065
 rda,timed_endpoints,132593
 rda,wire_length_um,315794
+rda_9600,bench_channel_gbps,76.81
+rda_9600,bench_idle_latency_cycles,7
+rda_9600,bench_return_bubbles,0
+rda_9600,cell_area_um2,8057.9
+rda_9600,core_area_um2,18790.8
+rda_9600,die_area_um2,18790.8
+rda_9600,die_aspect,2
+rda_9600,excepted_endpoints,743
+rda_9600,exceptions,27
+rda_9600,hold_slack_ns,0.006105
+rda_9600,max_delays_ns,0.833
+rda_9600,period_ns,0.833
+rda_9600,power_mw,87.3389
+rda_9600,setup_slack_ns,0.028554
+rda_9600,synth_cells,40177
+rda_9600,timed_endpoints,132603
+rda_9600,wire_length_um,315870
 rda_eco,bench_channel_gbps,68.29
 rda_eco,bench_idle_latency_cycles,7
 rda_eco,bench_return_bubbles,0
