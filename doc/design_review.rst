@@ -245,3 +245,80 @@ These four cases were found by a review of the plan after the fixes above.
        window as order free.
      - ``test=regport`` and ``test=resets``, with ``rst_n`` in each cycle of
        a register transfer and no access repeated outside that window
+
+Findings on the speed grade
+===========================
+
+These five cases were found when the speed grade ``rda_9600`` was worked
+through at 0.833 ns against the requirements, the specification and the run
+records of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets cut with the period (DFI 333 ps, ready 373 ps, return
+       418 ps) ask the PHY and the fabric for 42 to 52 ps that their own
+       clock-to-output and wire delays cannot give. The worst path,
+       ``ret1_ready`` into a return queue clock gate, showed +50 ps only
+       because of that cut, and it stands at about +5 ps with the ready
+       budget at 420 ps.
+     - serious
+     - Every port budget stays as in release 1.0 (375 ps, 470 ps, 470 ps,
+       420 ps, 2.25 ns and 8 ns), and ``ret<s>_ready`` into the queue clock
+       gates is one of the timing classes that the grade closes.
+     - Sign-off of ``rda_9600`` in every mode at SS and FF, with the worst
+       port paths in the grade's run record
+   * - G2
+     - The core paths were counted at +20 ps from the placement figure,
+       which already holds OCV and uncertainty. The worst core path of
+       release 1.0's first routed layout (macro 0 ``rdata[52]`` to
+       ``head_tag_q[7]``, +84.9 ps) falls to -19.1 ps at 0.833 ns. The clock
+       tree cost about 80 ps on such paths in that layout.
+     - serious
+     - No class fails on revision 2's layout, so the grade is a threshold
+       ECO of that layout, with SLVT swaps up to +25 ps at SS. The fallback
+       (a register between syndrome and correction and a sixth queue
+       entry, latency 8 at full rate) stays specified but is not built.
+     - Path reports of each class at SS before and after the ECO, in the
+       grade's run record, and the bench of ``rda_9600``
+   * - G3
+     - The BIST write path (background and address registers into the
+       macros' write pins) had +69 ps in ``capture``, ``mbist`` and ``tap``
+       in an earlier layout at 0.937 ns, so about -35 ps at 0.833 ns. The
+       plan listed only functional paths and the BIST compare.
+     - serious
+     - The BIST write class is timed in ``capture``, ``mbist`` and ``tap``
+       and closed with the other classes (+8.4 ps and +9.6 ps on revision
+       2's layout before the swaps).
+     - Sign-off timing of ``rda_9600`` in ``capture``, ``mbist`` and
+       ``tap``, and the BIST write class in the grade's run record
+   * - G4
+     - A drop-in held only by the frozen check of ports, pins, pin order and
+       outline. A new implementation moves nearly every wire, so its
+       abstract obstructs areas that release 1.0's leaves free (revision 2's
+       19-cell ECO already obstructed 18.5 um2 more on M5 to M7), and a top
+       routed over the block through those gaps shorts to it.
+     - serious
+     - The grade is a drop-in for placement, pins and power only. It keeps
+       revision 2's wiring, and a top routed over the block is checked again
+       against the grade's abstract.
+     - The LEF comparison with release 1.0 in the grade's hand-off (pins
+       equal, new obstructions listed by layer) and the frozen check of
+       ports, pins, pin order and outline
+   * - G5
+     - The locked bench runs at a default period of 0.937 ns. A bench of the
+       grade at that period reads 68.3 GB/s, and the power check would take
+       the activity at 1.067 GHz.
+     - minor
+     - None needed. The sign-off takes the bench's period from the grade's
+       first clock, 0.833 ns, and a run at 0.937 ns fails the 76.5 GB/s
+       goal.
+     - Sign-off bench of ``rda_9600`` at 0.833 ns, with
+       ``bench_channel_gbps`` at 76.81

@@ -895,3 +895,192 @@ before the layout ran.
 The ECO netlist is then compared with the final netlist of release 1.0 by
 an equivalence run that passes only where the points that differ are read
 data registers of the register file.
+
+Speed grade rda_9600
+====================
+
+The speed grade ``rda_9600`` is the block for the DDR5-9600 data rate. At
+9,600 MT/s and a 1:4 ratio the controller clock is 1.2 GHz, so ``clk`` has a
+period of 0.833 ns. The function is that of revision 2, and ID reads
+0x52444102. The grade keeps release 1.0's outline (193.86 um by 96.93 um),
+ports, pin shapes and pin order, keep-out, power grid on M8 and M9 and bump
+alignment, and a frozen check against release 1.0's final layout holds the
+ports, pins, pin order and outline. Releases 1.0 and 1.1 must still rebuild
+byte for byte beside it.
+
+In the chip floorplan the grade replaces release 1.1 for placement, pins and
+power only. Its wiring is revision 2's, so its abstract's obstructions equal
+revision 2's wherever no wire changed. The LEF comparison in the grade's
+hand-off lists each area that the grade obstructs and release 1.0's abstract
+leaves free, and a chip top routed over the block through gaps of release
+1.0's abstract must be checked again against the grade's abstract.
+
+Clocks and goals
+----------------
+
+Only the period of ``clk`` changes. The case analysis of each mode, the
+uncertainty of 28 ps for setup and 8 ps for hold, the 5% OCV, setup and hold
+at SS, hold at FF and the SLVT ceiling of 35% are as in Clocks and modes.
+Periods are in ns.
+
+==========================================  =======  ===========  =======
+mode                                        ``clk``  ``reg_clk``  ``tck``
+==========================================  =======  ===========  =======
+``func``, ``capture``, ``mbist``, ``tap``   0.833    5.0          20.0
+``shift``                                   10.0     10.0         10.0
+==========================================  =======  ===========  =======
+
+Each crossing between clocks and each reset input is bounded by a maximum
+delay of one core period, 833 ps. The grade's constraints take new clocks,
+crossings and resets and reuse the release's margins, loads, port budgets
+and BIST select. They also hold every pin of the three clock trees to a
+slew of 60 ps at every corner (``set_max_transition -clock_path``), the
+kit's limit at the clock pins, which the project's clock check measures on
+the final layout.
+
+One 64-byte burst every two cycles on each of two subchannels is 76.8 GB/s
+at 1.2 GHz. The goal is ``bench_channel_gbps`` of at least 76.5, from the
+workload's ``FIGURE channel_gbps`` line over the same steady-state window
+as in release 1.0. Idle latency stays at most 8 cycles, because the scheduler
+counts it in cycles. The sign-off runs the bench at the grade's ``clk``
+period, and a run at 0.937 ns reads 68.3 GB/s and fails the goal.
+
+Port budgets
+------------
+
+The port budgets are the PHY's and the fabric's own delays and do not shrink
+with the clock, so the budgets of release 1.0 are kept. The 104 ps cut from
+the period comes out of the time left inside the block, which is the period
+less the budget and the 28 ps setup uncertainty, counted from the mean clock
+arrival at the registers. The 5% OCV is then taken from the path inside,
+about 17 ps of a 335 ps path. Times are in ps.
+
+===================================  ===========  ======  ==================  ==================
+port class                           clock        budget  inside at 0.937 ns  inside at 0.833 ns
+===================================  ===========  ======  ==================  ==================
+DFI read data and valids, input      ``clk``      375     534                 430
+``ret<s>_ready``, input              ``clk``      420     489                 385
+command inputs, ``cmd_ready``        ``clk``      470     439                 335
+return outputs                       ``clk``      470     439                 335
+register port, each way              ``reg_clk``  2,250   2,722               2,722
+``tms``, ``tdi``                     ``tck``      8,000   11,972              11,972
+``tdo``, ``tdo_en`` (falling edge)   ``tck``      8,000   1,972               1,972
+===================================  ===========  ======  ==================  ==================
+
+Port registers must arrive within 5% of the period of the mean, 41.7 ps. A
+return queue clock gate captures its enable at the gate, which the tree
+clocks ahead of the queue's registers, so ``ret<s>_ready`` has less than
+385 ps to reach it.
+
+Timing classes
+--------------
+
+Revision 2's routed layout (release 1.1), timed by the sign-off in the
+grade's constraints, passes slack in every mode at SS and FF (105 of 105
+items) and the electrical checks (31 of 31). Its worst setup slack is
++4.9 ps at SS, from ``ret1_ready`` into
+``u_sub1.u_queue.g_entry[3].u_gate.u_icg/ENA``. Every ``clk`` path and every
+port path with a fixed budget loses slack one for one with the period, so
+that layout closes down to about 0.828 ns.
+
+The project's extraction reads 3 to 6 ps more optimistic than the
+sign-off's, so the grade asks for +25 ps on it at SS in each class. The
+table gives revision 2's layout at 0.833 ns on that extraction, in ps. The
+first four classes are timed in ``func``, ``capture``, ``mbist`` and
+``tap``, the BIST write in ``capture``, ``mbist`` and ``tap``, and the BIST
+compare in ``mbist`` and ``tap``.
+
+============  ======  ===========  ========  ==============================================
+class         slack   ends under   short of  paths
+                      +20          +25
+============  ======  ===========  ========  ==============================================
+decode        +7.7    12           17.3      macro read register, syndrome and correction
+                                             into ``u_queue.head_tag_q`` and the entries
+head          +24.6   0            0.4       release head into its count
+ready gates   +10.5   6            14.5      ``ret<s>_ready`` into the queue clock gates'
+                                             enables
+command       +93.6   0                      ``cmd_*`` into the intake
+BIST write    +8.4    1            16.6      background and address registers into the
+                                             macros' write pins (+9.6 in ``mbist``)
+BIST compare  +411.0  0                      macro outputs into the read registers and the
+                                             compare
+============  ======  ===========  ========  ==============================================
+
+The head must advance in one cycle, so that class can take no register. The
+four classes short of the margin are closed by threshold swaps on their
+cones, and the other two need nothing.
+
+Threshold ECO
+-------------
+
+No class fails at 0.833 ns, so the grade is a timing ECO of revision 2's
+routed layout. A new implementation would move nearly every wire and give
+the abstract new obstructions (design review, G4), and it would redo the
+clock trees and the hold repair. The stages are these:
+
+#. LVT cells on paths under the margin are replaced by their SLVT twins,
+   which have the same footprint, in the same place and orientation, so no
+   wire changes. Hold cells and port buffers are kept. The swap stops when
+   every path at SS has +25 ps on the project's extraction, and the stage
+   fails on any change beyond a threshold swap.
+#. The release's ECO repair stage runs in the grade's constraints, in the
+   union of the modes, then in ``shift`` and ``capture``.
+#. The release's final stage fills the rows and writes the DEF and netlist.
+
+The stages read the kit's sequential cells through a copy made at run time
+in which the rising clock arc of each clock gate has no condition, as the
+sign-off and the project's clock check read it, so the flow times the gated
+registers in ``shift`` and ``capture``. The swap adds, moves and removes no
+cell, so the scan chains and clock trees stay revision 2's.
+
+SLVT cells go only on the cones that need them. On short paths they could
+call for hold repair at FF, but the swapped cells lie on setup-critical
+paths and none was needed.
+
+=======================================  ===========================  ==========
+figure                                   result                       bound
+=======================================  ===========================  ==========
+cells swapped from LVT to SLVT           152
+SLVT share of 47,190 standard cells      0.66%                        35%
+worst setup at SS, project's extraction  +24.9 ps                     +25 ps
+worst hold at FF, project's extraction   +6.1 ps, as before the swap  0
+=======================================  ===========================  ==========
+
+The bound on setup is the swap's target, which it missed by 0.1 ps. The
+sign-off's bound is 0.
+
+Fallback
+--------
+
+Had the decode class failed after the swaps, a register would go between
+the syndrome and the correction. The credit loop then holds five registers,
+so ``QUEUE`` becomes 6 and the return keeps full rate. The first return beat
+moves from E7 to E8 (Pipeline), which spends the spare cycle and meets the
+limit of 8 cycles. The fallback would be a patch for the grade alone, on
+which the locked bench must pass unchanged. It was not needed and was not
+built. On revision 2's RTL at 0.833 ns the bench read 76.81 GB/s with no
+return bubble and an idle latency of 7 cycles.
+
+Power and IR drop
+-----------------
+
+Functional power scales with the clock, the macros' Liberty power included,
+and static drop is linear in the load. The grade's figures below are derived
+from revision 2's measured ones by the ratio 0.937 / 0.833.
+
+==================================  ==========  ==============  ==============  ========
+figure                              revision 2  grade, derived  grade, run      limit
+                                                                record-9600
+==================================  ==========  ==============  ==============  ========
+functional power                    78.0 mW     about 87.7 mW   87.34 mW        reported
+static drop, functional load, VSS   1.87%       about 2.1%      2.09%           2.4%
+static drop, functional load, VDD   1.54%       about 1.7%      1.72%           2.4%
+==================================  ==========  ==============  ==============  ========
+
+Leakage does not scale with the clock, so the measured power rose by 12.0%
+against the clock's 12.5%.
+
+The requirements count 3 mW for each active macro at 1.067 GHz. Dynamic
+power scales with the clock, so the grade's MBIST load counts
+3 x 1.2 / 1.067 = 3.37 mW for each active macro, and the project's MBIST
+check takes 1.25 times that load against 3%.
