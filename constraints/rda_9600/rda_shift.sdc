@@ -7,6 +7,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 create_clock -name tck -period 10000 [get_ports tck]
 
+# the clock path slew limit of the other modes
+set_max_transition -clock_path 60 [get_clocks {clk reg_clk tck}]
+
 source $rda_constraints/rda_margins.tcl
 
 # test mode and scan enable on, so the chains shift
