@@ -590,6 +590,61 @@ right corner in um, block coordinates; ``make eco-views`` prints them):
 A top that keeps its wires off the block, or takes the abstract's
 obstructions as covering whole layers, needs no such check.
 
+Speed grade rda_9600
+====================
+
+The speed grade ``rda_9600`` runs ``clk`` at 0.833 ns (1.2 GHz) with revision
+2's function. It is revision 2's routed layout with 152 cells exchanged for
+their SLVT twins in place, so its outline, pins, pin order, keep-out, power
+grid, bump alignment, scan chains, clock trees and wires are revision 2's
+(specification, Speed grade rda_9600). ``make handoff-9600`` builds its views
+into build/handoff-9600 with the same checks as the releases', from the
+grade's constraints in constraints/rda_9600.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.1
+   * - chain definitions and tables
+     - equal
+   * - LEF abstract
+     - size, every pin shape and every metal obstruction equal. Against
+       release 1.0 it newly obstructs the same eight areas on M5 to M7 as
+       revision 2 (Revision 2 above). Only the threshold implant layers
+       differ, by 13.06 um2 of SLVTN and SLVTP in place of LVTN and LVTP.
+   * - SDC of the five modes
+     - ``clk`` at 833 ps, and the crossings and resets bounded to 833 ps;
+       every port budget as in release 1.1
+   * - timing models
+     - new, at 0.833 ns, with the derate statement ``rda_derate.sdc`` beside
+       them (below)
+   * - GDS, netlists and parasitics
+     - differ by the threshold of the 152 cells alone. The parasitics equal
+       revision 2's but for the cell names of those cells' pins.
+
+The chip can keep its floorplan, pin connections, power grid and routes over
+the block from release 1.1, and must take the new netlist, timing models,
+constraints and GDS. A top that routes over the block through the gaps of
+release 1.0's abstract checks the eight areas listed for revision 2.
+
+The timing models carry the 5% on-chip variation of the sign-off in their
+setup, hold, pulse width and period checks, but their clock to output and
+clock tree arcs are written at nominal delay, because the model writer
+applies derates to checks alone. ``rda_derate.sdc`` gives the derate that a
+top must apply to the model's cell (delay 0.95 early and 1.05 late, checks
+1.0), and must be read after the chip's own derates so that the checks are
+not derated twice. With it, the slow model's ``cmd_ready`` clock to output
+reads 524.94 ps against 524.02 ps on the layout's derated path, and its
+``dfi0_rddata[0]`` setup arc -69.13 ps against -68.87 ps. Without it the
+clock to output reads 500.25 ps.
+
+On the functional workload at 1.2 GHz the grade draws 87.34 mW at SS, and
+the static drop is 1.72% on VDD and 2.09% on VSS against 2.4% (run
+record-9600). The MBIST load counts 3.37 mW for each active macro at 1.2 GHz
+(3 mW scaled by the clock), and its drop at 1.25 times is 1.17% on VDD and
+1.28% on VSS against 3% (``make grade-checks``, on the same layout).
+
 Limits of what was judged
 =========================
 
@@ -626,3 +681,9 @@ Every figure above comes from one run on one layout.
      - ``make signoff``: the whole sign-off with ``--record``, the project's
        own checks with the MBIST IR drop, the hand-off views and their
        checks, and BIST through the TAP on the final netlist
+   * - record-9600
+     - the speed grade's layout in the working folder, from the scripts of
+       commit 4ae8a60
+     - the whole sign-off of ``rda_9600`` with ``--record``; the project's
+       own checks, hand-off views and their checks by ``make grade-checks``
+       and ``make check-handoff-9600`` on the same layout

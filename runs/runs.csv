@@ -16,3 +16,6 @@ release,2026-12-24,c60d26d,whole sign-off,109.0,0,6.1,0,0,18790.8,47176,release 
 record-1.1,2026-12-24,b2ef5cc,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,revision 2 as an ECO on release 1.0: SIGNOFF PASS rda 28 and rda_eco 29 with --record; frozen 19 added 5 removed 0 moved 41 nets rerouted; ECO own checks did not start (Makefile race) and passed alone
 release-1.1,2026-12-24,534e157,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,release 1.1: make signoff RELEASE=1 from a clean clone; SIGNOFF PASS rda 29 and rda_eco 30 with the record compared; make exited 1 on the Makefile race of the ECO own checks
 release-1.1b,2026-12-24,b5833f9,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,release 1.1: make signoff RELEASE=1 from a clean clone exit 0 in 6943 s; SIGNOFF PASS rda 29 and rda_eco 30 with the record compared; frozen 7/7 goals 9/9; own checks of both layouts hand-off checks eco-views eco-equiv and BIST netlist pass
+grade-baseline,2026-12-25,1503ecc,whole sign-off,4.9,0,6.1,0,0,18790.8,47190,revision 2's routed layout under the speed grade's constraints at 0.833 ns: slack 105/105 and electrical 31/31 pass; worst ret1_ready into a return queue clock gate; closes down to about 0.828 ns
+grade-vt,2026-12-25,e7077c4,eco,24.9,0,6.1,0,0,,47190,threshold swaps in place on revision 2's layout: 152 LVT cells to SLVT with no wire changed; own extraction -10.0 ps in the union of modes to +24.9 ps; SLVT 0.66%; the first try stopped on a hold cell taken for a buffer
+record-9600,2026-12-25,4ae8a60,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,SIGNOFF PASS rda_9600 29 passed with --record; 87.34 mW; IR VDD 1.72% VSS 2.09%; 76.81 GB/s; own checks hand-off checks BIST netlist and equivalence to revision 2 pass
