@@ -85,6 +85,8 @@ Not checked
 -----------
 
 The example path was compared with the sign-off at the slow corner alone. The flow's own timing
-(``flow/load.tcl``, the stage reports and their repair) still reads the kit's libraries, so in shift
-and capture it leaves these registers untimed, as it did for the release. The sign-off times them,
+(``flow/load.tcl``, the stage reports and their repair) still reads the kit's libraries. That it left
+these registers untimed in shift and capture was inferred from openroad's sessions; the router's timer
+was later seen to keep the clock gates' rising arc under the same case analysis and to reach all 12,399
+``clk`` pins of revision 2's layout in shift (runs/speed-grade.rst). The sign-off times them,
 and its hold in shift passed (+15.0 ps at SS, +6.1 ps at FF).
