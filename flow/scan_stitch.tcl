@@ -355,7 +355,7 @@ proc sink_of {net} {
     if {$load eq ""} {
       return ""
     }
-    if {![is_repair_buffer $load] && ![string match scan_mux* [$load getName]]} {
+    if {![is_repair_buffer $load] && ![is_scan_mux $load]} {
       return $load
     }
     set net [[$load findITerm Y] getNet]
@@ -363,8 +363,53 @@ proc sink_of {net} {
   return ""
 }
 
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# a port's own buffer sits on the port's net
+proc is_port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} {
+      return [is_buffer $inst]
+    }
+  }
+  return 0
+}
+
 proc is_repair_buffer {inst} {
-  return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match port_buffer* [$inst getName]]}]
+  return [expr {[is_buffer $inst] && ![is_port_buffer $inst]}]
+}
+
+# cells found by their function: the kit's latches, and the and-or gate that selects the scan leg
+proc is_latch {inst} {
+  return [regexp {^DLL|^DHL} [[$inst getMaster] getName]]
+}
+
+proc is_scan_mux {inst} {
+  return [expr {[dict exists $::scan_mux_cells [$inst getName]]}]
+}
+
+# the gate on a chain's scan out, behind the port's buffer
+proc scan_out_gate {chain} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![string match AND2* [[$driver getMaster] getName]]} {
+    error "scan stitch: no and gate drives scan_out\[$chain\]"
+  }
+  return $driver
 }
 
 # a repair buffer that drives nothing goes, and so on back towards the cell that fed it
@@ -413,23 +458,36 @@ set muxes 0
 # After the tree the chains come apart at every scan input and are stitched again. The scan
 # multiplexers, the gates on scan out and the lockup latches stay. Each latch stays on the tree of its
 # launching domain, and the launching and capturing domains, which change once in the chains, name it.
+set scan_mux_cells {}
 if {$stitch_step eq "tree"} {
   set heads {}
   set latches {}
   set scan_muxes {}
   set cut {}
+
+  # The scan multiplexer of a flop without a scan input is the and-or gate that drives its data input.
+  foreach inst $elements {
+    if {[$inst findITerm SI] eq "NULL"} {
+      set driver [source_of [[$inst findITerm D] getNet]]
+      if {$driver eq "" || ![string match AO22* [[[$driver getInst] getMaster] getName]]} {
+        error "scan stitch: [$inst getName] has no scan multiplexer"
+      }
+      dict set scan_muxes [$inst getName] [$driver getInst]
+      dict set scan_mux_cells [[$driver getInst] getName] 1
+    }
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach iterm [$head getITerms] {
-      if {[$iterm isInputSignal] && [string match port_buffer* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
         set head [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     dict set heads $chain $head
-    lappend cut [[$block findInst scan_chain${chain}_out] findITerm A]
+    lappend cut [[scan_out_gate $chain] findITerm A]
   }
   foreach inst [$block getInsts] {
-    if {[string match scan_chain*_lockup* [$inst getName]]} {
+    if {[is_latch $inst]} {
       set launching [source_of [[$inst findITerm D] getNet]]
       if {$launching eq ""} {
         error "scan stitch: nothing drives [$inst getName]"
@@ -446,13 +504,7 @@ if {$stitch_step eq "tree"} {
     if {[$inst findITerm SI] ne "NULL"} {
       lappend cut [$inst findITerm SI]
     } else {
-      set driver [source_of [[$inst findITerm D] getNet]]
-      if {$driver eq "" || ![string match scan_mux* [[$driver getInst] getName]]} {
-        error "scan stitch: [$inst getName] has no scan multiplexer"
-      }
-      set mux [$driver getInst]
-      dict set scan_muxes [$inst getName] $mux
-      lappend cut [$mux findITerm A1]
+      lappend cut [[dict get $scan_muxes [$inst getName]] findITerm A1]
     }
   }
   set pruned 0
@@ -549,7 +601,7 @@ dict for {chain list} $members {
 
   # scan out switches only in shift
   if {$stitch_step eq "tree"} {
-    [[$block findInst scan_chain${chain}_out] findITerm A] connect $previous
+    [[scan_out_gate $chain] findITerm A] connect $previous
     continue
   }
   set out_net [$scan_out getNet]
