@@ -193,9 +193,11 @@ registers' spread, held by the clock check to 5% of 0.833 ns (41.7 ps), was 16.0
 What was not done or not checked
 --------------------------------
 
-- The grade's flow meets no lockup latch or scan multiplexer, since it keeps revision 2's chains. It
-  finds port buffers by their nets in the swap stage, but the release's load script, which every
-  session sources, still marks them by name; changing it would rebuild releases 1.0 and 1.1.
+- The grade's flow meets no lockup latch or scan multiplexer, since it keeps revision 2's chains; the
+  release's restitch now finds them by cell kind (runs/restitch-function.rst). The swap stage finds
+  port buffers by their nets, but the release's load script, which every session sources, still marks
+  them by name, because on the synthesized netlist a match by net would also take the buffers that
+  synthesis put on ports.
 - The fastest period of revision 2's layout (0.828 ns) and of the grade's are derived from the slack,
   not run.
 - The grade's timing models are written at nominal delay on their delay arcs; the derate that a top
