@@ -19,3 +19,5 @@ release-1.1b,2026-12-24,b5833f9,whole sign-off,108.9,0,6.1,0,0,18790.8,47190,rel
 grade-baseline,2026-12-25,1503ecc,whole sign-off,4.9,0,6.1,0,0,18790.8,47190,revision 2's routed layout under the speed grade's constraints at 0.833 ns: slack 105/105 and electrical 31/31 pass; worst ret1_ready into a return queue clock gate; closes down to about 0.828 ns
 grade-vt,2026-12-25,e7077c4,eco,24.9,0,6.1,0,0,,47190,threshold swaps in place on revision 2's layout: 152 LVT cells to SLVT with no wire changed; own extraction -10.0 ps in the union of modes to +24.9 ps; SLVT 0.66%; the first try stopped on a hold cell taken for a buffer
 record-9600,2026-12-25,4ae8a60,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,SIGNOFF PASS rda_9600 29 passed with --record; 87.34 mW; IR VDD 1.72% VSS 2.09%; 76.81 GB/s; own checks hand-off checks BIST netlist and equivalence to revision 2 pass
+release-1.2a,2026-12-25,3034613,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,rehearsal clone under /var/cache: make signoff RELEASE=1 SIGNOFF PASS rda 28 rda_eco 29 rda_9600 29 with lock N/A (no locked files beside the clone); every own check passes
+release-1.2,2026-12-25,3034613,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,release 1.2: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 6271 s; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 with record 19/19 each; three final DEFs byte for byte; every own check hand-off check LEF comparison equivalence and BIST netlist run passes
