@@ -56,11 +56,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--no-new-obstruction", action="store_true",
+                        help="fail when the candidate obstructs any area that the reference leaves free")
     args = parser.parse_args()
     reference = read_abstract(args.reference)
     candidate = read_abstract(args.candidate)
     faults = []
     notes = []
+    new_obstructions = []
     if reference[0] != candidate[0]:
         faults.append(f"size {reference[0]} against {candidate[0]}")
     if reference[1] != candidate[1]:
@@ -87,6 +90,9 @@ def main():
                                   f"{box.top / 1e3:.3f}" for box in sorted(
                                       (polygon.bbox() for polygon in added.each()),
                                       key=lambda box: (box.left, box.bottom)))
+                if not added.is_empty():
+                    areas = f"{added.count()} area" + ("s" if added.count() > 1 else "")
+                    new_obstructions.append(f"{layer} {added.area() / 1e6:.3f} um2 in {areas}")
                 notes.append(f"obstructions {text}: {added.area() / 1e6:.3f} um2 in {added.count()} areas "
                              f"obstructed by the candidate alone" + (f" ({boxes})" if boxes else "") +
                              f", {freed.area() / 1e6:.3f} um2 by the reference alone")
@@ -105,8 +111,14 @@ def main():
                        for abstract in (reference, candidate)]
             print(f"lef-compare: obstructions on {layer} cover {covered[0]:.1f}% of the block in the reference "
                   f"and {covered[1]:.1f}% in the candidate")
+    if args.no_new_obstruction and new_obstructions:
+        print(f"FAIL lef-compare: the candidate obstructs areas that the reference leaves free: "
+              f"{', '.join(new_obstructions)}")
+        sys.exit(1)
     verdict = (f"obstructions equal on {len(obstruction_layers)} layers" if not notes else
                f"obstructions differ on {len(notes)} of {len(obstruction_layers)} layers")
+    if args.no_new_obstruction:
+        verdict += ", none new"
     print(f"PASS lef-compare: size {reference[0][0]} x {reference[0][1]} um and {pins} pins with the same shapes "
           f"on every layer; {verdict}")
 

@@ -1,0 +1,103 @@
+{
+  "top": "rda",
+  "files": [
+    "build/metal/src/rtl/rda_sync.sv",
+    "build/metal/src/rtl/rda_reset_sync.sv",
+    "build/metal/src/rtl/rda_clock_gate.sv",
+    "build/metal/src/rtl/rda_secded_decoder.sv",
+    "build/metal/src/rtl/rda_sram_2p_128x64.sv",
+    "build/metal/src/rtl/rda_capture_buffer.sv",
+    "build/metal/src/rtl/rda_beat_aligner.sv",
+    "build/metal/src/rtl/rda_arrival_tracker.sv",
+    "build/metal/src/rtl/rda_release.sv",
+    "build/metal/src/rtl/rda_return_queue.sv",
+    "build/metal/src/rtl/rda_subchannel.sv",
+    "build/metal/src/rtl/rda_cmd_intake.sv",
+    "build/metal/src/rtl/rda_reg_port.sv",
+    "build/metal/src/rtl/rda_regfile.sv",
+    "build/metal/src/rtl/rda_mbist.sv",
+    "build/metal/src/rtl/rda_tap.sv",
+    "build/metal/src/rtl/rda.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rda_tb",
+    "files": [
+      "build/metal/src/tb/rda_model.sv",
+      "build/metal/src/tb/models/ICGx1_ASAP7_75t_L.sv",
+      "build/metal/src/tb/rda_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure +seed=1",
+      "+test=errors",
+      "+test=collision",
+      "+test=registers",
+      "+test=resets",
+      "+test=crossings",
+      "+test=tap",
+      "+test=bist_fault +sram_fault=7:20",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/metal/src/tb/rda_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/rda_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
