@@ -163,3 +163,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the nets whose pins the fix changes: four start nets, two tie nets and the two new outputs
+[[goal]]
+figure = "nets_rerouted"
+max = 8

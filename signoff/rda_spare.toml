@@ -160,6 +160,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the new tie nets, one a cluster; no start net is routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 43
