@@ -22,6 +22,8 @@ include tools/flow.mk
 -include tools/eco.mk
 -include tools/eco_equiv.mk
 -include tools/grade.mk
+-include tools/spare.mk
+-include tools/metal.mk
 
 .PHONY: help ci function bench eco-bench mutants coverage early docs signoff bist-netlist handoff check-handoff
 
@@ -30,7 +32,9 @@ help:
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make place      floorplan, scan flop swap, power grid and placement in build/flow"
 	@echo "make gds        chains, clock trees, routing, final views and GDS in build/flow"
-	@echo "make signoff    rebuild release 1.0, the ECO of revision 2 and the speed grade to GDS and hand-off views, run the whole sign-off of the three with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make signoff    rebuild release 1.0, the ECO of revision 2, the speed grade, the spare cell base and revision 3 to GDS and hand-off views, run the whole sign-off of the five with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make spare-gds  spare cell base rda_spare: clusters of spare cells in revision 2's routed layout, tie nets routed with every other wire held, fill and GDS in build/spare"
+	@echo "make metal-gds  revision 3 (rda_metal): the fix on the base's spares, its nets routed with every other wire held, timing checked, GDS in build/metal"
 	@echo "make eco-gds    revision 2: the patched RTL synthesized, its changed cones copied into release 1.0's routed layout, routed, filled and streamed in build/eco"
 	@echo "make handoff-eco  hand-off views of revision 2 in build/handoff-eco; make check-handoff-eco checks them, make eco-views compares them with release 1.0's"
 	@echo "make grade-gds  speed grade rda_9600: threshold swaps and repair on revision 2's routed layout, fill, netlist and GDS in build/grade/flow"
@@ -71,26 +75,33 @@ ci:
 # bars instead and compares its figures with that record.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
-# Release 1.0 is built first, then the ECO of revision 2 on its layout and the speed grade on revision
-# 2's. The three sign-off runs go side by side, each in its own folder, and so do the project's checks of
-# the three layouts; each log is shown when its run ends.
+# Release 1.0 is built first, then the ECO of revision 2 on its layout, the speed grade and the spare cell
+# base on revision 2's, and revision 3 as a metal change of the base. A failure of revision 3's build or
+# checks leaves the other four configurations' sign-off running. The sign-off runs go side by side, each in
+# its own folder, and so do the project's checks of the five layouts; each log is shown when its run ends.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_CONFIGS := rda:$(CONFIG) rda_eco:$(ECO_CONFIG) rda_9600:$(GRADE_CONFIG) rda_spare:$(SPARE_CONFIG) rda_metal:$(METAL_CONFIG)
 
 # The layouts are built by then, and the check runs must not walk the stages' stamps together, which
 # each rewrites: one such run stopped on the other's half-written stamp.
-HOLD_LAYOUTS = -o $(FLOW_BUILD)/final.def -o $(BUILD)/eco/flow/final.def -o $(BUILD)/grade/flow/final.def
-signoff: gds handoff-chains handoff eco-gds handoff-eco grade-gds handoff-9600
+HOLD_LAYOUTS = -o $(FLOW_BUILD)/final.def -o $(BUILD)/eco/flow/final.def -o $(BUILD)/grade/flow/final.def \
+  -o $(SPARE_FLOW)/final.def -o $(METAL_FLOW)/final.def
+CHECK_GROUPS := checks:"check-chains own-checks check-handoff bist-netlist" \
+  eco-checks:"eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad" \
+  grade-checks:"grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad" \
+  spare-checks:"spare-checks check-handoff-spare spare-views spare-equiv spare-equiv-bad" \
+  metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-equiv metal-equiv-bad"
+signoff: gds handoff-chains handoff eco-gds handoff-eco grade-gds handoff-9600 spare-gds handoff-spare
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda_eco.log 2>&1 & eco=$$!; \
-	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rda_9600.log 2>&1 & grade=$$!; \
-	wait $$release || status=1; cat $(SIGNOFF_LOGS)/rda.log; \
-	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/rda_eco.log; \
-	wait $$grade || status=1; cat $(SIGNOFF_LOGS)/rda_9600.log; \
-	$(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) check-chains own-checks check-handoff bist-netlist > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
-	$(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad > $(SIGNOFF_LOGS)/eco-checks.log 2>&1 & eco=$$!; \
-	$(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad > $(SIGNOFF_LOGS)/grade-checks.log 2>&1 & grade=$$!; \
-	wait $$release || status=1; cat $(SIGNOFF_LOGS)/checks.log; \
-	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/eco-checks.log; \
-	wait $$grade || status=1; cat $(SIGNOFF_LOGS)/grade-checks.log; \
+	$(MAKE) --no-print-directory metal-gds handoff-metal > $(SIGNOFF_LOGS)/metal-build.log 2>&1 || \
+	  { status=1; echo "revision 3's layout or views failed to build:"; tail -20 $(SIGNOFF_LOGS)/metal-build.log; }; \
+	pids=""; for entry in $(SIGNOFF_CONFIGS); do \
+	  name=$${entry%%:*}; signoff run $${entry#*:} -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$name:$$!"; \
+	done; \
+	for entry in $$pids; do wait $${entry#*:} || status=1; cat $(SIGNOFF_LOGS)/$${entry%%:*}.log; done; \
+	pids=""; for entry in $(CHECK_GROUPS); do \
+	  name=$${entry%%:*}; targets=$${entry#*:}; \
+	  $(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) $$targets > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$name:$$!"; \
+	done; \
+	for entry in $$pids; do wait $${entry#*:} || status=1; cat $(SIGNOFF_LOGS)/$${entry%%:*}.log; done; \
 	exit $$status
