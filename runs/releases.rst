@@ -1,0 +1,92 @@
+Releases
+========
+
+Each release is a commit whose clean clone, with an empty build folder, ran ``make signoff RELEASE=1``
+to exit 0. That run rebuilds every layout of the release, applies the release bars and compares its
+figures with runs/signoff.csv, whose rows come from a separate run with ``--record``. The figures that
+the README gives for a configuration are those of its run of record, on the same final DEF that the
+release run rebuilt byte for byte.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3034613. It adds the speed grade ``rda_9600`` beside releases 1.0 and 1.1. The
+grade runs ``clk`` at 0.833 ns (1.2 GHz, DDR5-9600) with revision 2's function, on the same outline,
+pins and power grid. It is revision 2's routed layout with 152 cells swapped from LVT to SLVT in place,
+and no wire moved (specification, Speed grade rda_9600). From this release ``make signoff`` builds
+release 1.0, then the ECO of revision 2, then the grade, and signs off the three with
+``signoff/rda.toml``, ``signoff/rda_eco.toml`` and ``signoff/rda_9600.toml``.
+
+Run release-1.2 released it, ending with exit 0 after 6,271 s, with all three final DEFs equal to
+those of the working folder and every project check of the three layouts passing with its faulty twin
+refused.
+
+=============  =======================  ==================================================
+configuration  verdict of release-1.2   lock, frozen, goals and record items
+=============  =======================  ==================================================
+``rda``        SIGNOFF PASS, 29 passed  lock 3 of 3, goals 5 of 5, record 19 of 19
+``rda_eco``    SIGNOFF PASS, 30 passed  lock 2 of 2, frozen 7 of 7, goals 9 of 9, record 19 of 19
+``rda_9600``   SIGNOFF PASS, 30 passed  lock 3 of 3, frozen 4 of 4, goals 5 of 5, record 19 of 19
+=============  =======================  ==================================================
+
+The grade's figures are from run record-9600, a sign-off with ``--record`` in the working folder on the
+layout that the scripts of commit 4ae8a60 build (SIGNOFF PASS, 29 passed), and from ``make
+grade-checks`` on that layout. The grade's baseline, the swaps, its path classes and its checks are in
+the run record Speed grade rda_9600. The release run's checks, and a rehearsal clone of the same commit
+(run release-1.2a) whose lock check had nothing to compare, are in the run record Release 1.2.
+
+The release flow's own timing reads the kit's clock gate models. With them openroad leaves the gated
+registers untimed in shift, but the router's timer keeps their rising edge and times every one, as the
+grade's class reports showed. The grade's layout sessions read the clock check's view of the gates all
+the same (run record Speed grade rda_9600, Clock gates in the flow's timing).
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 at commit b5833f9. Revision 2 shows the valid bits of both error logs in
+STATUS bits 5 and 4 and reads 0x52444102 from ID (interface specification, Registers). It is an ECO on
+release 1.0's routed layout, made as the specification's section ECO of revision 2 describes.
+
+=================  =======  ======
+ECO figure         target   result
+=================  =======  ======
+cells added        <= 27    19
+cells removed      <= 5     5
+cells moved        0        0
+nets rerouted      <= 68    41
+=================  =======  ======
+
+The frozen check against release 1.0 passed 7 of 7 items, with no change to ports, pins, pin order,
+outline, clock tree or placement, and the ECO's final netlist differs from release 1.0's at
+``u_regfile.word_q[0]``, ``[1]``, ``[4]`` and ``[5]`` alone. The cone, the slack before and after and
+the view comparison are in the run record Revision 2 as an ECO on release 1.0.
+
+Run release-1.1b released it, ending with exit 0 after 6,943 s, with SIGNOFF PASS for ``rda`` (29
+passed) and ``rda_eco`` (30 passed, frozen 7 of 7, goals 9 of 9, record 19 of 19). It rebuilt both
+final DEFs byte for byte and passed every project check of both layouts with each faulty twin
+refused.
+
+Revision 2's figures are from run record-1.1, a clean clone of b2ef5cc with ``--record`` (SIGNOFF PASS,
+28 passed for ``rda`` and 29 for ``rda_eco``), whose rows are in runs/signoff.csv. Before release-1.1b,
+a clean release run of 534e157 (run release-1.1) and record-1.1 gave the same verdicts, but both exited
+1 because the Makefile's two check runs walked the layout stamps together and one stopped on the
+other's half-written stamp. The ECO's own checks passed when run alone in each clone, and commit
+6925f36 holds both final DEFs during the checks. The run record Release 1.1 gives the logs.
+
+Release 1.0's bench already has the twelve runs that the sign-off allows, so revision 2's STATUS test
+runs inside the registers run. The survivors of the mutant draw (12, 23, 26 and 98) are release
+1.0's, in modules that the patch leaves alone, and their proofs stand.
+
+Release 1.0
+-----------
+
+Release 1.0 is revision 1 at commit c60d26d, with ``clk`` at 0.937 ns. Run release, a clean clone of
+that commit, ended in SIGNOFF PASS with 29 passed and record 19 of 19 under the release bars, every
+project check passing and nothing in signoff/pending. Its final DEF equals that of the run of record
+byte for byte (run record Release 1.0).
+
+The figures of release 1.0 are from run signoff-record, a clean clone of commit 84f062d that ran ``make
+signoff`` to SIGNOFF PASS with 28 passed, with every own check, every hand-off check and the BIST run on
+the final netlist passing. Its timing is extracted in all five modes at the slow (SS, 0.63 V, 100 C),
+typical and fast corners with 5% OCV. The functional, capture, MBIST and TAP modes share their worst
+paths (run record Run of record).
