@@ -380,8 +380,8 @@ at 0x20 + 8s to 0x24 + 8s.
    * - 0x00
      - ID
      - RO
-     - 0x52444102
-     - constant, 0x52444101 in revision 1
+     - 0x52444103
+     - constant
    * - 0x01
      - CTRL
      - RW
@@ -393,7 +393,6 @@ at 0x20 + 8s to 0x24 + 8s.
      - 0x00000003
      - [0] subchannel 0 idle, [1] subchannel 1 idle, [2] BIST requested or
        active, [3] BIST done, [4] ERRLOG[0] valid, [5] ERRLOG[1] valid
-       (bits 5 and 4 read 0 in revision 1)
    * - 0x10 + r
      - LAT0[r], rank r 0 to 7
      - RW
@@ -436,11 +435,39 @@ at 0x20 + 8s to 0x24 + 8s.
      - [31] valid, [29:24] slot, [22:20] rank, [18:16] bank group, [11:8]
        beat, [7:0] syndrome
 
-The table gives revision 2, which the ID register names. Revision 1 differs
-only in the ID value and in STATUS bits 5 and 4. STATUS bit 4+s is the valid
-bit of ERRLOG[s], read-only and set and cleared exactly as ERRLOG[s] bit 31 is,
-so that one read shows the error logs of both subchannels. A write to STATUS
-clears nothing.
+The table gives revision 3, which the ID register names. The earlier
+revisions differ from it only in the reads below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - revision 1
+     - revision 2
+     - revision 3
+   * - ID
+     - 0x52444101
+     - 0x52444102
+     - 0x52444103
+   * - STATUS bits 5 and 4
+     - 0
+     - valid bits of ERRLOG[1] and ERRLOG[0]
+     - valid bits of ERRLOG[1] and ERRLOG[0]
+   * - ERRLOG[s] while its valid bit is 0
+     - bit 31 is 0, the other fields as stored
+     - bit 31 is 0, the other fields as stored
+     - 0 in every bit
+
+In revision 3 the error log stores its fields, loads them at a capture and
+keeps them through a clear as in revision 2, and only the read is masked. A
+read of ERRLOG[s] returns 0 before the first capture, the captured fields
+with bit 31 set from the edge at which a read first sees the valid bit set,
+and 0 again after a clear, although the log still holds the fields of that
+capture.
+
+STATUS bit 4+s is the valid bit of ERRLOG[s], read-only and set and cleared
+exactly as ERRLOG[s] bit 31 is, so that one read shows the error logs of both
+subchannels. A write to STATUS clears nothing.
 
 A subchannel is idle when its tracker, order FIFO, slot table and return
 queue are empty. The minimum latency is 24 tCK. A write of a lower value
