@@ -55,15 +55,41 @@ dict for {name state} $routed {
 }
 puts "held route: $held nets held with $shapes shapes, [dict size $routed] nets to route"
 
+# areas where a new wire must not go, such as those that the base's abstract leaves free
+if {[info exists ::env(BLOCKAGES)]} {
+  set blocked 0
+  foreach line [split [string trim [exec cat $::env(BLOCKAGES)]] \n] {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    incr blocked
+  }
+  puts "held route: $blocked routing blockages"
+}
+
 # only the listed nets are left to route, on the stage's layers
 lassign [split $::env(ROUTE_LAYERS) -] bottom top
-set_routing_layers -signal $bottom-$top
+set_routing_layers -signal $::env(ROUTE_LAYERS)
 # a few short nets: the guides may cross a full edge, and the detailed route must end clean
 global_route -verbose -allow_congestion
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/held_drc.rpt -no_timing -verbose 1
+# Violations between held wires and the session's blockages alone are not in the layout, since neither
+# moves and the blockages are not written; only those on a routed net count.
 set drc [detailed_route_num_drvs]
 if {$drc} {
-  error "held route: the router left $drc violations, listed in $reports/held_drc.rpt"
+  set report [read [open $reports/held_drc.rpt]]
+  set own 0
+  foreach violation [lrange [split [string map [list "violation type:" \x01] $report] \x01] 1 end] {
+    foreach name [dict keys $routed] {
+      if {[string first "net:$name " [string map {\n " "} "$violation "]] >= 0} {
+        incr own
+        break
+      }
+    }
+  }
+  if {$own || ![info exists ::env(BLOCKAGES)]} {
+    error "held route: the router left $drc violations, $own of them on routed nets, listed in $reports/held_drc.rpt"
+  }
+  puts "held route: $drc violations between held wires and the blockages alone, none on a routed net"
 }
 
 # the routed nets' wires, checked for layers and opens

@@ -185,6 +185,26 @@ foreach name [dict keys $pins_before] {
 if {[cell_states] ne $start} {
   error "metal fix: a cell moved, changed or left"
 }
+# the area of the changed nets' pins, 5 um around
+set dbu [$block getDbUnitsPerMicron]
+set box {}
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    if {$box eq ""} {
+      set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    }
+    set box [list [expr {min([lindex $box 0], [$cell xMin])}] [expr {min([lindex $box 1], [$cell yMin])}] \
+      [expr {max([lindex $box 2], [$cell xMax])}] [expr {max([lindex $box 3], [$cell yMax])}]]
+  }
+}
+set die [$block getDieArea]
+set file [open $work/region.txt w]
+puts $file [format "%.3f %.3f %.3f %.3f" [expr {max([$die xMin], [lindex $box 0] - 5 * $dbu) / double($dbu)}] \
+  [expr {max([$die yMin], [lindex $box 1] - 5 * $dbu) / double($dbu)}] [expr {min([$die xMax], [lindex $box 2] + 5 * $dbu) / double($dbu)}] \
+  [expr {min([$die yMax], [lindex $box 3] + 5 * $dbu) / double($dbu)}]]
+close $file
+
 set file [open $work/changed_nets.txt w]
 puts $file [join $changed \n]
 close $file

@@ -13,7 +13,11 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   select -type Inst -name spare_* -highlight 1
   if {[info exists ::env(PICTURE_NETS)]} {
-    select -type Net -name $::env(PICTURE_NETS) -highlight 0
+    gui::set_display_controls "Layers/*" visible true
+    foreach pattern $::env(PICTURE_NETS) {
+      select -type Net -name $pattern -highlight 0
+    }
   }
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+  set area [expr {[info exists ::env(PICTURE_AREA)] ? [list -area $::env(PICTURE_AREA)] : {}}]
+  save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
 } false
