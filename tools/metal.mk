@@ -58,7 +58,7 @@ define metal_stage
 	fi
 endef
 
-.PHONY: metal-registers metal-fix metal-check metal-layout metal-gds
+.PHONY: metal-registers metal-fix metal-check metal-layout metal-gds metal-picture metal-clusters-picture metal-fix-picture
 
 # Registers whose next state differs between the base and the synthesized revision 3: the points of the
 # ECO cone. The list is believed once the run with those registers' data inputs cut proves the rest equal.
@@ -75,20 +75,26 @@ metal-registers: $(METAL_SYNTH)/rda.v $(SPARE_FLOW)/final.v
 # The fix's gates on the nearest free spares, the changed nets routed in a session that holds every
 # other wire, on M2 and M3 first and up to M4 only if those do not close, and spliced in.
 metal-fix: $(METAL_FLOW)/1_metal.def
-$(METAL_FLOW)/1_metal.sha: $(METAL_START) FORCE
-	$(call stamp,flow/layout_load.tcl flow/metal_fix.tcl flow/held_route.tcl flow/splice_nets.py $(METAL_FIX) $(METAL_START),$(FLOW_TOOL) $(METAL_LAYERS))
+# New wires keep to the areas that the base's abstract obstructs on M2 to M4, so that revision 3's abstract
+# obstructs nothing that the base's leaves free.
+METAL_BASE_LEF := $(SPARE_HANDOFF)/rda.lef
+$(METAL_FLOW)/1_metal.sha: $(METAL_START) handoff-spare FORCE
+	$(call stamp,flow/layout_load.tcl flow/metal_fix.tcl flow/held_route.tcl flow/free_areas.py flow/splice_nets.py $(METAL_FIX) \
+	  $(METAL_START) $(METAL_BASE_LEF),$(FLOW_TOOL) $(METAL_LAYERS))
 $(METAL_FLOW)/1_metal.def: $(METAL_FLOW)/1_metal.sha
 	$(call metal_stage,$<,1_metal.log,rm -rf $(METAL_WORK) && mkdir -p $(METAL_WORK) && \
 	  WORK_DIR=$(METAL_WORK) FIX_FILE=$(METAL_FIX) IN_DEF=$(METAL_START) OUT_DEF=$(METAL_WORK)/patched.def \
-	    $(METAL_LAYPNR) flow/metal_fix.tcl && routed=0 && \
+	    $(METAL_LAYPNR) flow/metal_fix.tcl && \
+	  python3 flow/free_areas.py --lef $(METAL_BASE_LEF) --layers M2 M3 M4 --region $$(cat $(METAL_WORK)/region.txt) \
+	    --out $(METAL_WORK)/blockages.txt && routed=0 && \
 	  for layers in $(METAL_LAYERS); do \
-	    if REPORTS_DIR=$(METAL_WORK) ROUTE_NETS=$(METAL_WORK)/changed_nets.txt ROUTE_LAYERS=$$layers \
+	    if REPORTS_DIR=$(METAL_WORK) ROUTE_NETS=$(METAL_WORK)/changed_nets.txt ROUTE_LAYERS=$$layers BLOCKAGES=$(METAL_WORK)/blockages.txt \
 	      IN_DEF=$(METAL_WORK)/patched.def OUT_DEF=$(METAL_WORK)/held.def $(METAL_LAYPNR) flow/held_route.tcl; then \
 	      routed=1; echo "metal fix: routed on $$layers"; break; fi; \
 	  done && [ $$routed = 1 ] && \
 	  python3 flow/splice_nets.py --patched $(METAL_WORK)/patched.def --routed $(METAL_WORK)/held.def \
 	    --nets $(METAL_WORK)/changed_nets.txt --out $@)
-	@grep -h "^metal fix:\|^held route:\|^splice:" $(METAL_FLOW)/logs/1_metal.log
+	@grep -h "^metal fix:\|^free areas:\|^held route:\|^splice:" $(METAL_FLOW)/logs/1_metal.log
 
 # Timing, limits and antennas of the release's ECO stage in check mode alone: the change may not size or
 # insert, so a miss stops here and is mended with another spare in the fix.
@@ -186,3 +192,18 @@ metal-equiv-bad: $(METAL_FLOW)/final.v $(METAL_SYNTH)/rda.v
 	@$(ECO_EQUIV_JOB) --candidate $(METAL_SYNTH)/rda.v --work $(METAL_DIR)/equiv-bad --swap-pins AO21x1_ASAP7_75t_L:A1:B
 	$(call eco_eqcheck,$(METAL_DIR)/equiv-bad,--equivalent,10)
 	@echo "metal-equiv-bad: the copy with swapped pins is refused"
+
+# revision 3's cells with the clusters highlighted and the fix's new nets
+metal-clusters-picture: $(METAL_FLOW)/clusters.png
+$(METAL_FLOW)/clusters.png: $(METAL_FLOW)/final.def flow/spare_picture.tcl
+	@IN_DEF=$< PICTURE=$(METAL_FLOW)/clusters_full.png PICTURE_NETS='metal_*' PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl \
+	  > $(METAL_FLOW)/logs/clusters_picture.log 2>&1 && convert $(METAL_FLOW)/clusters_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+
+# the register file's corner, where the fix lies, with the routed nets of the fix
+metal-fix-picture: $(METAL_FLOW)/fix.png
+$(METAL_FLOW)/fix.png: $(METAL_FLOW)/final.def flow/spare_picture.tcl
+	@IN_DEF=$< PICTURE=$(METAL_FLOW)/fix_full.png PICTURE_AREA="150 55 194 97" \
+	  PICTURE_NETS='metal_* _07247_ _29777_ _29958_ eco2__30022_' PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl \
+	  > $(METAL_FLOW)/logs/fix_picture.log 2>&1 && convert $(METAL_FLOW)/fix_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@

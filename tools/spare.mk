@@ -88,6 +88,7 @@ spare-checks: $(SPARE_FLOW)/final.def
 	$(MAKE) --no-print-directory $(SPARE_CHECKS) check-chains || status=1; \
 	$(MAKE) --no-print-directory $(SPARE_CHECKS) own-checks || status=1; \
 	$(MAKE) --no-print-directory $(SPARE_CHECKS) check-spares check-spares-bad || status=1; \
+	$(MAKE) --no-print-directory $(SPARE_CHECKS) spare-floorplan || status=1; \
 	$(MAKE) --no-print-directory $(SPARE_CHECKS) bist-netlist || status=1; \
 	exit $$status
 
@@ -130,3 +131,9 @@ $(SPARE_FLOW)/clusters.png: $(SPARE_FLOW)/final.def flow/spare_picture.tcl
 	@IN_DEF=$< PICTURE=$(SPARE_FLOW)/clusters_full.png PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl > $(SPARE_FLOW)/logs/clusters_picture.log 2>&1 && \
 	  convert $(SPARE_FLOW)/clusters_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+
+# the floorplan check on the base's placement before the fill, which the check would count as cells
+.PHONY: spare-floorplan
+spare-floorplan:
+	$(call need,spare-floorplan,$(SPARE_FLOW)/1_spare.def)
+	$(CHECK_FLOORPLAN) --flow flow --placed $(SPARE_FLOW)/1_spare.def
