@@ -322,3 +322,105 @@ records of release 1.0.
        goal.
      - Sign-off bench of ``rda_9600`` at 0.833 ns, with
        ``bench_channel_gbps`` at 76.81
+
+Findings on the spare cell base and revision 3
+==============================================
+
+These five cases were found when the spare cell base ``rda_spare`` and the
+metal-only revision 3 ``rda_metal`` were worked through against the
+requirements, the specification and the project as released in 1.2. The
+fix column gives the disposition as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Masking the ERRLOG fields where the RTL sets them (``word[6]`` under
+       ``addr_q[2:1] == 0``) changes the next state of 24 ``word_q``
+       registers. Copied as cones from the resynthesized netlist, as
+       revision 2's 19 cells for 4 registers were, that is about 100 cells,
+       and even by hand 24 AND functions and a buffer for 25 loads, where
+       one cluster gives about five.
+     - serious
+     - The RTL patch acts at the read stage's zero condition. A read returns
+       0 also when ``addr_q[5:3]`` selects the error log group and
+       ``word_q[6][31]`` is 0, which is equal at the port, and ID bit 0 takes
+       the existing decode of ``addr_q[2:0] == 0``. Derived by hand on
+       revision 2's final netlist before the mix was fixed, the change is
+       two OR2 gates, on ``spare_37_or`` and ``spare_28_or``, 16.74 um and
+       8.61 um from the pins that they connect.
+     - The ECO cone (32 registers differ, ``u_regfile.rdata_q[30:0]`` and
+       ``word_q[0]``), the equivalence of ``rda_metal``'s final netlist with
+       its synthesized netlist and its faulty twin, the spare check of
+       revision 3 with the two spares used, and the bench of revision 3
+       (passes on revision 3, and fails on revision 2's RTL in the registers,
+       errors, resets and random runs)
+   * - M2
+     - The router's incremental mode on a routed layout also moves untouched
+       neighbours and clock trunks whatever their wire type (revision 2
+       moved two untouched nets and newly obstructed 18.5 um2 on M5 to M7).
+       About 40 tie nets in the base and the fix nets of revision 3 would
+       then change up to twelve masks, block gaps that a top uses over the
+       base, and shift hold at FF (+6.1 ps) with no repair allowed.
+     - serious
+     - Both stages hold every existing wire. A session from the DEF makes
+       every other signal net special wiring (49,390 in the base), routes only
+       the new or changed nets, and their wires are spliced into the DEF.
+       Unlike the fix as reviewed, the base's 43 tie nets route on M1 to M3,
+       because plans on M1 and M2 alone left 217 and 95 router violations.
+       Revision 3's eight nets route on M2 and M3 at the first try, with the
+       areas that the base's abstract leaves free on M2 to M4 blocked in
+       the session. Its M4 and V3 differ only where three rerouted nets lost
+       old M4 segments, and V4 to M9 are equal.
+     - Frozen checks of both stages in the early sign-off (6 of 6 and 14 of
+       14, M5 to M9 frozen in revision 3), the goals on nets rerouted (the
+       base's 43 new tie nets alone, revision 3's eight), the mask list, the
+       LEF comparisons (the base newly obstructs 0.041 um2 of M2 and 3.620
+       um2 of M3 against release 1.1, revision 3 nothing against the base),
+       and the sign-off slack of both (base +110.1 ps at SS and +6.1 ps at
+       FF in record-spare, revision 3 TBD)
+   * - M3
+     - "Left open and listed" cannot happen. The ECO stage's check mode ends
+       in an error on any miss, so ``make signoff`` stops before every
+       configuration's sign-off, and a miss that remained would fail slack
+       or electrical checks, while the job is done only when sign-off is
+       clean.
+     - serious
+     - The change is accepted only if it signs off with spares alone. The
+       ECO stage in check mode, with no sizing or insertion, passed in
+       ``func``, ``shift`` and ``capture`` at SS and FF (setup +94.0 ps, hold
+       +6.1 ps, no slew, capacitance, fanout or antenna miss), so no spare
+       buffer was needed. A miss that spares cannot fix would stand in the
+       pending list with its cause. A failure of revision 3's build or checks
+       leaves the sign-off of the other four configurations running.
+     - ``make signoff`` with all five configurations, and SIGNOFF PASS of
+       ``rda_metal`` (TBD)
+   * - M4
+     - The 20 um rule put into the floorplan check would never see a spare
+       cell, since that check runs in CI on release 1.0's placement. Either
+       CI fails on every landing or the rule is never measured.
+     - minor
+     - The rule is a check of the base's own on its final DEF. Unlike the
+       fix as reviewed, the check lists the 12 registers inside the macro
+       row's pin channels (20.20 to 24.60 um) as a miss, since no free
+       window lies within 20 um of them. Every other register of the eleven
+       units lies within 20 um, the worst at 19.98 um.
+     - The spare check on the final DEF of the base and of revision 3, and
+       its faulty twin with one cluster taken out, which is refused
+   * - M5
+     - Revision 3's patches placed beside revision 2's would be applied by
+       the ECO's wildcard to release 1.1's copy too, so ``rda_eco`` would
+       build revision 3, fail its own targets, and neither release 1.1 nor
+       the grade built on it would rebuild byte for byte.
+     - minor
+     - Revision 3's RTL and bench patches are kept in metal/, which make
+       applies after the patches of eco/ to a copy of its own. The ECO reads
+       eco/ alone.
+     - Release 1.1's and the grade's final DEFs byte for byte in the release
+       run

@@ -645,6 +645,162 @@ record-9600). The MBIST load counts 3.37 mW for each active macro at 1.2 GHz
 (3 mW scaled by the clock), and its drop at 1.25 times is 1.17% on VDD and
 1.28% on VSS against 3% (``make grade-checks``, on the same layout).
 
+Spare cell base and revision 3
+==============================
+
+The spare cell base ``rda_spare`` is revision 2 with 43 clusters of spare
+cells (645 cells) in free sites of release 1.1's routed layout, with their
+inputs tied low. No cell or wire of release 1.1 moves or changes, so the
+function, outline, pins, pin order, keep-out, power grid, scan chains and
+clock trees are those of revision 2 (specification, Spare cells and a
+metal-only change). Revision 3 ``rda_metal`` is a metal-only change of the
+base. ERRLOG[s] reads 0 while its valid bit is 0 and ID reads 0x52444103,
+and nothing else changes at the ports or registers (interface
+specification, Registers). Both run ``clk`` at 0.937 ns under the limits of
+``rda``.
+
+The figures below were measured on the two layouts built in the working
+folder, whose sign-off runs of record are record-spare and record-metal. ``make handoff-spare`` and
+``make handoff-metal`` build their views into build/handoff-spare and
+build/handoff-metal with the same checks as the releases'. ``make
+spare-views`` compares the base's LEF with release 1.1's, ``make
+metal-views`` compares revision 3's with the base's, and ``make
+metal-masks`` writes the mask list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``rda_spare`` against release 1.1
+     - ``rda_metal`` against release 1.1
+   * - chain definitions and tables
+     - equal
+     - equal
+   * - LEF abstract
+     - outline, pins and pin order frozen (6 of 6 items of the frozen
+       check). Newly obstructed: 0.041 um2 of M2 in one area and 3.620 um2 of
+       M3 in eight areas, where tie nets run; nothing on M4 and above.
+     - outline and pins as the base's. It obstructs nothing that the base
+       leaves free, and 0.451 um2 of M3 less.
+   * - SDC of the five modes
+     - equal
+     - equal but the shift mode's reference register of the ``clk`` port
+       budgets (``u_regfile.wr_lat_q[6]`` in place of
+       ``u_regfile.word_q[65]``), two registers of the same arrival; every
+       budget value equal
+   * - timing models
+     - differ in the last digits of their tables, from the tie nets'
+       coupling; every arc and check is present
+     - differ from the base's in the same way
+   * - GDS
+     - adds the spare and tie cells, the 43 tie nets on M1 to M3 and the
+       fill around the clusters
+     - the base's, with the changes of the mask list below
+   * - netlists
+     - add the spare and tie cells and their tie nets, and are equivalent to
+       revision 2's register for register
+     - the base's, with two spares connected and 32 registers of a new next
+       state (below)
+   * - parasitics
+     - add the 43 tie nets, and every other net keeps its wires
+     - the base's, with the eight nets below rerouted
+
+For the base the chip can keep its floorplan, pin connections, power grid
+and chain definitions, and must take the new netlist, parasitics and GDS.
+The spare gates have open outputs and inputs on their cluster's tie-low
+cell. A chip flow must keep them as they are and must not remove them as
+unloaded cells, since a later metal fix depends on them. The constraints equal
+release 1.1's, and the chip takes the base's timing models. A top that routes over the block through gaps of
+release 1.1's abstract must be checked again with the base's abstract.
+
+Revision 3 differs from the base only in the wires and vias of seven
+layers. A chip made with the base takes new masks for these layers and
+keeps every other mask. The areas are those of a layer-by-layer comparison
+of the two GDS files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - revision 3 against the base
+   * - M1
+     - differs, 0.0069 um2
+   * - V1
+     - differs, 0.0243 um2
+   * - M2
+     - differs, 1.2959 um2
+   * - V2
+     - differs, 0.0386 um2
+   * - M3
+     - differs, 1.3742 um2
+   * - V3
+     - differs, 0.0082 um2
+   * - M4
+     - differs, 0.5736 um2
+   * - V4 to M9
+     - equal
+   * - every layer below M1 (wells, fin, gate, gate cut, active, selects,
+       LIG, LISD, V0, SDT)
+     - equal
+
+M4 and V3 differ only where three rerouted nets lost their old M4
+segments. Revision 3 changes no port, pin shape or pin order. Two OR2 spares
+are connected, two start pins (``rebuffer998/A`` and
+``u_regfile.word_q[0]/D``) move onto new nets, and eight nets are
+routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - change
+   * - ``_29777_``
+     - ``_57147_/Y``, the error log group's read select
+     - loses ``rebuffer998/A`` and drives ``spare_37_or/A``
+   * - ``_07247_``
+     - QN of ``u_regfile.word_q[223]``, the inverted valid bit
+     - also drives ``spare_37_or/B``
+   * - ``metal_errlog``
+     - ``spare_37_or/Y``
+     - new, drives ``rebuffer998/A``
+   * - ``eco2__30022_``
+     - ``eco2__57514_/Y``
+     - loses ``u_regfile.word_q[0]/D`` and drives ``spare_28_or/A``
+   * - ``_29958_``
+     - ``_57328_/Y``, the decode of ``addr_q[2:0] == 0``
+     - also drives ``spare_28_or/B``
+   * - ``metal_id0``
+     - ``spare_28_or/Y``
+     - new, drives ``u_regfile.word_q[0]/D``
+   * - ``spare_37_low``, ``spare_28_low``
+     - the tie-low cells of the two clusters
+     - each loses the two inputs of its cluster's OR2
+
+Registers ``u_regfile.rdata_q[30:0]`` and ``u_regfile.word_q[0]`` get a new
+next state, and every other register is equivalent to the base's. For
+revision 3 the chip keeps everything of the base but the seven masks, and
+must take the new netlist, parasitics and GDS. The chain definitions are
+equal, but scan patterns generated on the base's netlist must be generated
+again on revision 3's, because the logic into those 32 registers changed.
+The LEF comparison with the base finds nothing that revision 3 obstructs
+and the base leaves free, because the held-wire session blocks the areas
+that the base's abstract leaves free on M2 to M4 around the fix. The first
+route, without those blockages, obstructed 4.6 um2 of M3 in eight such
+areas. The chip takes revision 3's constraints and timing models.
+
+A later metal fix on the base can change the combinational next state of
+existing registers, or an output, with the spare gates that lie within
+about 20 um of the registers of the control units, and it can repair slew
+or timing with the spare buffers. The 12 registers in the macro row's pin
+channels lie up to 24.60 um from a cluster (specification, Spare cells and
+a metal-only change). Revision 3 uses two of the 559 spare gates. A fix
+cannot add a register or any other state, because no spare register is
+placed, and it cannot change a clock tree, a clock gate, a port, a scan
+chain or a macro, or reach the wide data paths (return data, decoders,
+rotators), near which no cluster lies. A change that needs any of these
+needs new cells, and so new masks below M1.
+
 Limits of what was judged
 =========================
 

@@ -1084,3 +1084,379 @@ The requirements count 3 mW for each active macro at 1.067 GHz. Dynamic
 power scales with the clock, so the grade's MBIST load counts
 3 x 1.2 / 1.067 = 3.37 mW for each active macro, and the project's MBIST
 check takes 1.25 times that load against 3%.
+
+Spare cells and a metal-only change
+===================================
+
+A fix found after the masks are made must be done in metal alone, with the
+same cells in the same places, taps and fill included, and only wires and
+vias changed. Release 1.1 has no spare cells, so no such fix is possible on
+it. Two layouts provide for one, both with ``clk`` at 0.937 ns and under the
+limits of ``rda``:
+
+- ``rda_spare``, the spare cell base, has revision 2's function and adds
+  clusters of spare cells to revision 2's routed layout (release 1.1).
+- ``rda_metal``, revision 3, is a metal-only change of the base. ERRLOG[s]
+  reads 0 while its valid bit is 0, and ID reads 0x52444103 (interface
+  specification, Registers).
+
+The base is built as a scripted stage on release 1.1's final DEF, so that
+nothing of the start changes. No start cell moves, is resized or is
+removed, no start wire changes, and only the spare and tie cells, their tie
+nets and the fill around them are new. The fill is removed before the stage
+and placed again at its end. The speed grade stays on revision 2 without
+spare cells.
+
+Cluster mix
+-----------
+
+A cluster holds 13 spare gates with 26 inputs, a tie-high cell and a tie-low
+cell, 15 cells in all. Every cell is LVT (``_ASAP7_75t_L``). A cell is named
+``spare_<NN>_<kind>`` after its cluster, and the cluster's tie net is
+``spare_<NN>_low``.
+
+=============  ========  =====================
+cell           count     kind
+=============  ========  =====================
+``INVx1``      2         ``inv_0``, ``inv_1``
+``BUFx2``      2         ``buf_0``, ``buf_1``
+``NAND2x1``    1         ``nand_0``
+``NAND2x2``    1         ``nand_1``
+``NOR2x1``     1         ``nor_0``
+``NOR2x2``     1         ``nor_1``
+``AND2x2``     1         ``and``
+``OR2x2``      1         ``or``
+``AOI22x1``    1         ``aoi``
+``OAI22x1``    1         ``oai``
+``XOR2x1``     1         ``xor``
+``TIEHIx1``    1         ``tiehi``
+``TIELOx1``    1         ``tielo``
+=============  ========  =====================
+
+Revision 3 was derived on revision 2's final netlist before the mix was
+fixed (Revision 3 below). It needs two OR2 gates at two points, and the
+nearest cluster to each point is a different one. One OR2 in each cluster
+therefore holds the fix, and the starting mix was kept.
+
+Every input of the 13 gates is on the cluster's ``TIELOx1`` output, so that
+no input floats. The ``TIEHIx1`` output and every gate output are open. The
+tie-high cell is kept for a fix that needs a constant 1. A fix cuts each
+spare input that it uses from the tie net.
+
+Placement
+---------
+
+The base has 43 clusters and 645 cells, 1.37% of revision 2's 47,190
+standard cells. The cells of a cluster lie in one row, within a window of
+10 um.
+
+Free sites are found from the database's rows and placed cells, with the
+fill removed. These sites are taken out:
+
+- the hard placement blockage of the keep-out,
+- the macros' halos of 1 um,
+- the macro row's pin channels, x 25.0 to 170.0 um and y 24.94 to 60.54 um
+  with the halo,
+- every site under a signal wire on M1 and one site beyond each side,
+  because a spare's pins there would short to the wire.
+
+The clusters are chosen among the free windows by a greedy cover of the
+9,208 registers of the eleven control units. A register that few windows
+reach is weighted higher.
+
+Distance rule
+-------------
+
+Every register of the control units must lie within 20 um of the centre of
+a cluster, measured Manhattan from the register's centre. The base's own
+check measures the rule on the final DEF and refuses a copy with one cluster
+taken out. The table gives the worst register of each unit on the base's
+final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - unit
+     - registers
+     - worst (um)
+     - worst register
+     - nearest cluster
+   * - ``u_regfile``
+     - register file
+     - 796
+     - 19.76
+     - ``word_q[128]``
+     - ``spare_28``
+   * - ``u_reg_port``
+     - register port
+     - 57
+     - 18.47
+     - ``addr_q[5]``
+     - ``spare_37``
+   * - ``u_tap``
+     - TAP
+     - 73
+     - 17.04
+     - ``state_q[1]``
+     - ``spare_21``
+   * - ``u_mbist``
+     - BIST controller
+     - 83
+     - 19.63
+     - ``g_stage[0].bist_rinv_q``
+     - ``spare_20``
+   * - ``u_sub0.u_release``
+     - release, order FIFO and slot table, subchannel 0
+     - 1,323
+     - 22.11
+     - ``raddr[23]``, in a pin channel
+     - ``spare_14``
+   * - ``u_sub1.u_release``
+     - release, order FIFO and slot table, subchannel 1
+     - 1,323
+     - 20.90
+     - ``raddr[22]``, in a pin channel
+     - ``spare_22``
+   * - ``u_sub0.u_queue``
+     - return queue, subchannel 0
+     - 1,334
+     - 19.98
+     - ``head_data_q[245]``
+     - ``spare_40``
+   * - ``u_sub1.u_queue``
+     - return queue, subchannel 1
+     - 1,334
+     - 19.60
+     - ``g_entry[1].entry_q[264]``
+     - ``spare_39``
+   * - ``u_sub0.u_tracker``
+     - tracker, subchannel 0
+     - 1,435
+     - 19.76
+     - ``g_entry[14].phase_q[0]``
+     - ``spare_17``
+   * - ``u_sub1.u_tracker``
+     - tracker, subchannel 1
+     - 1,435
+     - 19.36
+     - ``g_entry[52].search_q[2]``
+     - ``spare_15``
+   * - ``u_intake``
+     - command intake
+     - 15
+     - 24.60
+     - ``push0``, in a pin channel
+     - ``spare_14``
+
+Every register outside the pin channels meets the rule, and the worst lies
+at 19.98 um. The 12 registers inside the channels lie 20.20 to 24.60 um from
+the nearest cluster and are a listed miss of the check:
+
+- ``u_sub0.u_release``: ``raddr[15]``, ``raddr[18]``, ``raddr[23]``,
+  ``raddr[25]``, ``ren[2]`` and ``ren[3]``,
+- ``u_sub1.u_release``: ``raddr[22]``, ``raddr[27]``, ``raddr[29]``,
+  ``raddr[31]`` and ``ren[3]``,
+- ``u_intake``: ``push0``.
+
+They sit 40 to 49 um high in channels whose free sites the wrapper logic and
+its wires take. No free window outside the channels lies within 20 um of
+them, the nearest being 20.06 to 22.11 um away. Windows inside the channels
+were tried as a fallback and gained nothing. In a run with stricter track
+rules, 46 registers lay beyond the limit both with and without them. A fix
+at one of these registers reaches up to 24.60 um to its cluster.
+
+Tie nets
+--------
+
+The router's incremental mode on a routed layout also moves untouched
+neighbours and clock trunks (design review, M2), so the stage does not route
+that way. A session read from the patched DEF makes every other signal net
+(49,390 nets, 966,800 shapes) special wiring of its own net and routes only
+the 43 tie nets. Their wires are then spliced into the patched DEF as text,
+so no other net's wiring changes.
+
+The tie nets were planned on M1 and M2. They route on M1 to M3, because
+neither plan on M1 and M2 alone routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plan
+     - cluster rows
+     - tie layers
+     - result
+   * - 1
+     - two
+     - M1, M2
+     - 217 router violations, from M1 wires across the rails and shorts to
+       held wires
+   * - 2
+     - one, with a free M2 track required over each cluster
+     - M1, M2
+     - 95 violations on 45 clusters, and 42 registers out of reach (worst
+       23.1 um), since the track rule left too few windows
+   * - 3
+     - one
+     - M1 to M3
+     - 4 of 44 clusters failed the first route. Their windows were left out
+       and the other clusters kept, and the second plan routed clean with 43.
+
+Plan 3 is built. In an earlier build of it, 39 of the 44 tie nets used M3.
+
+Sign-off of the base
+--------------------
+
+The base has its own sign-off configuration with revision 2's RTL and
+bench. Its frozen table keeps the ports, pins, pin order, outline, clock tree
+and placement of revision 2's final DEF. The spare and tie cells are added
+cells, which neither the placement nor the clock tree item counts as a
+change, so the table lists no exception. The sign-off refuses an exception
+that is not used. The goals allow no cell removed, moved or resized, and no
+net rerouted but the 43 new tie nets. The spares drive nothing, so the base's final netlist must be
+equal to revision 2's with the registers paired by name, and a copy with two
+gate inputs swapped must be refused.
+
+========================================================  ==============================
+figure                                                    result
+========================================================  ==============================
+frozen check, early sign-off                              6 of 6 items
+equivalence with revision 2's synthesized netlist, early  passed
+final netlist against revision 2's final netlist          equal, faulty twin refused
+setup at SS and hold at FF, record-spare                  +110.1 ps and +6.1 ps (release
+                                                          1.1: +108.9 ps and +6.1 ps)
+functional power at SS, record-spare                      78.01 mW (release 1.1: 78.0)
+static drop, VDD and VSS, record-spare                    1.54% and 1.87%
+========================================================  ==============================
+
+Reach of a metal fix
+--------------------
+
+A metal fix on the base can change the combinational next state of
+existing registers, or an output, with up to 13 gates of one cluster, or
+more from neighbouring clusters, within about 20 um of the registers of the
+control units. The tie cells of a cluster give constants, and its buffers
+can repair slew or timing.
+
+It cannot add a register or any other state, change a clock tree or a clock
+gate, add or move a port, change the scan chains or a macro, or change the
+wide data paths (return data, decoders, rotators), near which no cluster
+lies.
+
+No spare registers are placed. Full scan puts every register on a chain,
+and the base keeps revision 2's chains, clock trees and hold repair
+unchanged, so a spare register would be untested and without a clock. A fix
+that needs a new register is therefore outside the reach of a metal change
+on this base.
+
+Revision 3
+----------
+
+Revision 3 changes two reads of the register file in the ``clk`` domain.
+ERRLOG[s] reads 0 in every bit while its valid bit is 0, with its fields
+stored and loaded as before, and ID reads 0x52444103. Its RTL and bench
+patches are kept in metal/, which make applies after the patches of eco/ to
+a copy of its own, so the ECO of revision 2 never reads them.
+
+The patch is written where revision 2's final netlist has one net that
+serves the whole change. Masking the 24 field bits where the register file
+selects them would change the cones of 24 registers (design review, M1).
+The read stage instead returns 0 also when ``addr_q[5:3]`` is 6, the error
+log group, and the registered valid bit ``word_q[6][31]`` is 0. That is
+equal at the port, since bit 31 is the valid bit. ID bit 0 takes the decode
+of ``addr_q[2:0] == 0`` that ID's other set bits use.
+
+The two points were found by hand in revision 2's final netlist:
+
+- The read multiplexer has no single zero net. It selects each group by an
+  active-low select and reads 0 with every select off, which ``write_q`` or
+  a nonzero ``addr_q[7:6]`` causes. The select of the error log group is net
+  ``_29777_``, the output of ``_57147_`` (``OR3x1``) over the QN outputs of
+  ``addr_q[4]`` and ``addr_q[5]`` and a decode of ``addr_q[3]`` with
+  ``write_q`` and ``addr_q[7:6]``. The buffer ``rebuffer998`` (``BUFx4``)
+  drives it to the 32 read bits. ``word_q[223]`` is ``word_q[6][31]``, and
+  its QN is the inverted valid bit. An OR2 between ``_57147_/Y`` and
+  ``rebuffer998/A``, with ``word_q[223]/QN`` as its second input, holds the
+  select off while the valid bit is 0.
+- The D input of ``word_q[0]`` is ``eco2__30022_``, driven by the ``AO32x1``
+  ``eco2__57514_`` of revision 2's ECO. The decode of ``addr_q[2:0] == 0`` is
+  net ``_29958_`` from ``_57328_`` (``INVx2``), which drives ``word_q[30]``,
+  ``[28]``, ``[25]`` and ID's other set bits (17 loads). An OR2 of the two
+  nets into ``word_q[0]/D`` sets ID bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - input A
+     - input B
+     - output net, load
+     - distance to its pins
+   * - ERRLOG mask
+     - ``spare_37_or`` (``OR2x2``)
+     - ``_29777_``, error log select
+     - ``_07247_``, ``word_q[223]`` QN
+     - ``metal_errlog``, ``rebuffer998/A``
+     - 16.74 um
+   * - ID bit 0
+     - ``spare_28_or`` (``OR2x2``)
+     - ``eco2__30022_``, former D of ``word_q[0]``
+     - ``_29958_``, decode of ``addr_q[2:0] == 0``
+     - ``metal_id0``, ``word_q[0]/D``
+     - 8.61 um
+
+The distance runs from the spare to the centre of the pins that it
+connects. The stages of the metal change are these:
+
+#. The patched RTL is synthesized with the script and constraints of
+   release 1.0.
+#. The ECO cone is found by an equivalence run of the base's final netlist
+   against that netlist, registers paired by name. 32 registers differ,
+   ``u_regfile.rdata_q[30:0]`` and ``u_regfile.word_q[0]``, and with their
+   data inputs cut the rest is equivalent. ``rdata_q[31]`` does not differ,
+   because the valid bit reads 0 in both revisions.
+#. Each gate of the fix is mapped onto the nearest free spare of its kind.
+   Its inputs are cut from the tie net, and the start pins
+   ``rebuffer998/A`` and ``u_regfile.word_q[0]/D`` move onto the new nets.
+#. Only the changed nets are routed, with every other wire held as in the
+   base, on M2 and M3 with vias into the M1 pins. M2 to M4 is the fallback.
+   Eight nets are routed: ``_07247_``, ``_29777_``, ``_29958_``,
+   ``eco2__30022_``, ``spare_28_low``, ``spare_37_low``, ``metal_errlog``
+   and ``metal_id0``. Each tie net loses the two inputs that the fix uses.
+   M2 and M3 closed at the first try. So that revision 3's abstract
+   obstructs nothing that the base's leaves free, the areas that the base's
+   abstract leaves free on M2 to M4 within 5 um of the changed nets' cells,
+   grown by 0.1 um, are routing blockages of that session. Its violations
+   between held wires and those blockages are not in the layout and are not
+   counted, while any violation on a routed net fails the stage. A route
+   without the blockages obstructed 4.6 um2 of M3 that the base leaves free.
+#. The release's ECO stage times the result in check mode alone, in
+   ``func``, ``shift`` and ``capture`` at SS and FF. No cell may be sized,
+   added, moved or removed, so the stage does not size or insert, and a miss
+   is mended with another spare in the fix (design review, M3).
+#. The netlist is written with the fill and every cell as the base has
+   them, and the base's chain definitions are kept.
+
+Revision 3's sign-off keeps the base layers, ports, pins, pin order, outline
+and the wires of M5 to M9 against the base's final DEF, with no exception.
+Its goals allow no cell added, removed, moved or resized.
+
+==========================================================  ================================
+figure                                                      result
+==========================================================  ================================
+worst setup and hold, ECO stage in check mode               +94.0 ps and +6.1 ps
+slew, capacitance, fanout and antenna misses                none
+frozen check against the base, early sign-off               14 of 14 items
+final netlist against revision 3's synthesized netlist      equal, faulty twin refused
+equivalence in the early sign-off                           passed
+setup and hold, full sign-off                               TBD
+==========================================================  ================================
+
+The mask list comes from a layer-by-layer comparison of the base's and
+revision 3's GDS. Seven layers from M1 to M4 differ, and every layer below
+M1 and every layer from V4 to M9 is equal (integration notes, Spare cell
+base and revision 3). M4 and V3 differ only where three rerouted nets
+(``_07247_``, ``_29958_`` and ``eco2__30022_``) lost their old M4 segments.
+The comparison refuses a copy of the base's GDS with one tap cell moved by
+one site (0.054 um), in which 12 base layers differ.

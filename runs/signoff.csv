@@ -50,3 +50,20 @@ rda_eco,setup_slack_ns,0.108922
 rda_eco,synth_cells,40177
 rda_eco,timed_endpoints,132603
 rda_eco,wire_length_um,315870
+rda_spare,bench_channel_gbps,68.29
+rda_spare,bench_idle_latency_cycles,7
+rda_spare,bench_return_bubbles,0
+rda_spare,cell_area_um2,8119.34
+rda_spare,core_area_um2,18790.8
+rda_spare,die_area_um2,18790.8
+rda_spare,die_aspect,2
+rda_spare,excepted_endpoints,743
+rda_spare,exceptions,27
+rda_spare,hold_slack_ns,0.006105
+rda_spare,max_delays_ns,0.937
+rda_spare,period_ns,0.937
+rda_spare,power_mw,78.0113
+rda_spare,setup_slack_ns,0.110097
+rda_spare,synth_cells,40177
+rda_spare,timed_endpoints,132603
+rda_spare,wire_length_um,316225
