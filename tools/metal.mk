@@ -156,7 +156,7 @@ metal-views:
 	@$(LEF_COMPARE) --no-new-obstruction $(SPARE_HANDOFF)/rda.lef $(METAL_HANDOFF)/rda.lef | tee $(METAL_HANDOFF)/lef_compare.txt; \
 	  grep -q "^PASS lef-compare" $(METAL_HANDOFF)/lef_compare.txt
 	@mkdir -p $(METAL_HANDOFF)/checks/bad
-	@awk '/^OBS/ && !done { print; print "    LAYER M4 ;"; print "      RECT 1.000 1.000 2.000 2.000 ;"; done = 1; next } { print }' \
+	@awk '/^  OBS$$/ { obs = 1 } obs && /^ *LAYER M4 ;/ { print; print "     RECT  1 1 2 2 ;"; obs = 0; next } { print }' \
 	  $(METAL_HANDOFF)/rda.lef > $(METAL_HANDOFF)/checks/bad/obstruction_added.lef
 	@if $(LEF_COMPARE) --no-new-obstruction $(SPARE_HANDOFF)/rda.lef $(METAL_HANDOFF)/checks/bad/obstruction_added.lef \
 	    > $(METAL_HANDOFF)/checks/bad/lef_compare.txt; then \
