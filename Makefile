@@ -90,7 +90,7 @@ CHECK_GROUPS := checks:"check-chains own-checks check-handoff bist-netlist" \
   eco-checks:"eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad" \
   grade-checks:"grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad" \
   spare-checks:"spare-checks check-handoff-spare spare-views spare-equiv spare-equiv-bad" \
-  metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-equiv metal-equiv-bad"
+  metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-registers metal-equiv metal-equiv-bad"
 signoff: gds handoff-chains handoff eco-gds handoff-eco grade-gds handoff-9600 spare-gds handoff-spare
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory metal-gds handoff-metal > $(SIGNOFF_LOGS)/metal-build.log 2>&1 || \
