@@ -384,7 +384,7 @@ fix column gives the disposition as built.
        LEF comparisons (the base newly obstructs 0.041 um2 of M2 and 3.620
        um2 of M3 against release 1.1, revision 3 nothing against the base),
        and the sign-off slack of both (base +110.1 ps at SS and +6.1 ps at
-       FF in record-spare, revision 3 TBD)
+       FF in record-spare, revision 3 +108.9 ps and +6.1 ps in record-metal)
    * - M3
      - "Left open and listed" cannot happen. The ECO stage's check mode ends
        in an error on any miss, so ``make signoff`` stops before every
@@ -400,7 +400,7 @@ fix column gives the disposition as built.
        pending list with its cause. A failure of revision 3's build or checks
        leaves the sign-off of the other four configurations running.
      - ``make signoff`` with all five configurations, and SIGNOFF PASS of
-       ``rda_metal`` (TBD)
+       ``rda_metal`` (record-metal, 29 passed, and the release run)
    * - M4
      - The 20 um rule put into the floorplan check would never see a spare
        cell, since that check runs in CI on release 1.0's placement. Either

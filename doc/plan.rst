@@ -1450,7 +1450,7 @@ slew, capacitance, fanout and antenna misses                none
 frozen check against the base, early sign-off               14 of 14 items
 final netlist against revision 3's synthesized netlist      equal, faulty twin refused
 equivalence in the early sign-off                           passed
-setup and hold, full sign-off                               TBD
+setup at SS and hold at FF, record-metal                    +108.9 ps and +6.1 ps
 ==========================================================  ================================
 
 The mask list comes from a layer-by-layer comparison of the base's and

@@ -21,3 +21,7 @@ grade-vt,2026-12-25,e7077c4,eco,24.9,0,6.1,0,0,,47190,threshold swaps in place o
 record-9600,2026-12-25,4ae8a60,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,SIGNOFF PASS rda_9600 29 passed with --record; 87.34 mW; IR VDD 1.72% VSS 2.09%; 76.81 GB/s; own checks hand-off checks BIST netlist and equivalence to revision 2 pass
 release-1.2a,2026-12-25,3034613,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,rehearsal clone under /var/cache: make signoff RELEASE=1 SIGNOFF PASS rda 28 rda_eco 29 rda_9600 29 with lock N/A (no locked files beside the clone); every own check passes
 release-1.2,2026-12-25,3034613,whole sign-off,28.6,0,6.1,0,0,18790.8,47190,release 1.2: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 6271 s; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 with record 19/19 each; three final DEFs byte for byte; every own check hand-off check LEF comparison equivalence and BIST netlist run passes
+spare-place,2026-12-25,f23ca7d,eco,,,,0,0,,47835,spare cell base on revision 2's routed layout: 43 clusters of 15 cells (645) on free sites; tie nets routed on M1 to M3 with 49390 nets held; first round 4 clusters failed and were planned again; worst register 19.98 um outside the pin channels; 12 registers in the channels 20.20 to 24.60 um
+record-spare,2026-12-25,f23ca7d,whole sign-off,110.1,0,6.1,0,0,18790.8,47835,SIGNOFF PASS rda_spare 29 passed with --record; frozen 6/6; 78.01 mW; IR VDD 1.54% VSS 1.87%; nets rerouted 43 (new tie nets); own checks hand-off checks BIST netlist and equivalence to revision 2 pass
+metal-fix,2026-12-25,f23ca7d,eco,94.0,0,6.1,0,0,,47835,revision 3 on the base's spares: spare_37_or and spare_28_or; 8 nets routed on M2 and M3 with every other wire held and the base's free abstract areas blocked; check mode only (flow's extraction); masks M1 V1 M2 V2 M3 V3 M4; a first route without the blockages newly obstructed 4.6 um2 of M3
+record-metal,2026-12-25,f23ca7d,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,SIGNOFF PASS rda_metal 29 passed with --record; frozen 14/14 (base_layers and M5 to M9); goals 10/10 (no cell added removed moved or resized; 8 nets rerouted); 78.01 mW; revision 3 bench 68.29 GB/s; mutants 27/30 19/20; own checks hand-off checks mask list BIST netlist and equivalence pass

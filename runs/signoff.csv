@@ -50,6 +50,23 @@ rda_eco,setup_slack_ns,0.108922
 rda_eco,synth_cells,40177
 rda_eco,timed_endpoints,132603
 rda_eco,wire_length_um,315870
+rda_metal,bench_channel_gbps,68.29
+rda_metal,bench_idle_latency_cycles,7
+rda_metal,bench_return_bubbles,0
+rda_metal,cell_area_um2,8119.34
+rda_metal,core_area_um2,18790.8
+rda_metal,die_area_um2,18790.8
+rda_metal,die_aspect,2
+rda_metal,excepted_endpoints,743
+rda_metal,exceptions,27
+rda_metal,hold_slack_ns,0.006105
+rda_metal,max_delays_ns,0.937
+rda_metal,period_ns,0.937
+rda_metal,power_mw,78.0114
+rda_metal,setup_slack_ns,0.108929
+rda_metal,synth_cells,40191
+rda_metal,timed_endpoints,132603
+rda_metal,wire_length_um,316306
 rda_spare,bench_channel_gbps,68.29
 rda_spare,bench_idle_latency_cycles,7
 rda_spare,bench_return_bubbles,0
