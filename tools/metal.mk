@@ -119,7 +119,8 @@ $(METAL_FLOW)/final.def: $(METAL_FLOW)/final.sha
 	$(call metal_stage,$<,final.log,IN_DEF=$(METAL_FLOW)/1_metal.def OUT_DEF=$@ OUT_NETLIST=$(METAL_FLOW)/final.v \
 	  $(METAL_LAYPNR) flow/layout_netlist.tcl && cp $(addprefix $(SPARE_FLOW)/,scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv) $(METAL_FLOW)/)
 
-metal-gds: $(METAL_FLOW)/final.gds
+# The sign-off reads revision 3's patched sources and synthesis, which the layout itself does not need.
+metal-gds: metal-synth $(METAL_FLOW)/final.gds
 $(METAL_FLOW)/gds.sha: $(METAL_FLOW)/final.def FORCE
 	$(call stamp,flow/gds.py $< $(FLOW_LEFS) $(GDS_CELLS),$(shell $(PYTHON_EXE) -c 'import klayout.db as db; print(db.__version__)'))
 $(METAL_FLOW)/final.gds: $(METAL_FLOW)/gds.sha
