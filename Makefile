@@ -91,17 +91,27 @@ CHECK_GROUPS := checks:"check-chains own-checks check-handoff bist-netlist" \
   grade-checks:"grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad" \
   spare-checks:"spare-checks check-handoff-spare spare-views spare-equiv spare-equiv-bad" \
   metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-registers metal-equiv metal-equiv-bad"
+# At most SIGNOFF_PARALLEL runs go at once: five whole sign-offs side by side ran the machine's 47 GB out
+# of memory, and the kernel ended one of them.
+SIGNOFF_PARALLEL ?= 3
 signoff: gds handoff-chains handoff eco-gds handoff-eco grade-gds handoff-9600 spare-gds handoff-spare
-	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; rm -f $(SIGNOFF_LOGS)/*.status; \
 	$(MAKE) --no-print-directory metal-gds handoff-metal > $(SIGNOFF_LOGS)/metal-build.log 2>&1 || \
 	  { status=1; echo "revision 3's layout or views failed to build:"; tail -20 $(SIGNOFF_LOGS)/metal-build.log; }; \
-	pids=""; for entry in $(SIGNOFF_CONFIGS); do \
-	  name=$${entry%%:*}; signoff run $${entry#*:} -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$name:$$!"; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
+	  name=$${entry%%:*}; \
+	  { signoff run $${entry#*:} -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status; } & \
+	done; wait; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	  name=$${entry%%:*}; cat $(SIGNOFF_LOGS)/$$name.log; [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	for entry in $$pids; do wait $${entry#*:} || status=1; cat $(SIGNOFF_LOGS)/$${entry%%:*}.log; done; \
-	pids=""; for entry in $(CHECK_GROUPS); do \
+	for entry in $(CHECK_GROUPS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
 	  name=$${entry%%:*}; targets=$${entry#*:}; \
-	  $(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) $$targets > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$name:$$!"; \
+	  { $(MAKE) -k --no-print-directory $(HOLD_LAYOUTS) $$targets > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status; } & \
+	done; wait; \
+	for entry in $(CHECK_GROUPS); do \
+	  name=$${entry%%:*}; cat $(SIGNOFF_LOGS)/$$name.log; [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	for entry in $$pids; do wait $${entry#*:} || status=1; cat $(SIGNOFF_LOGS)/$${entry%%:*}.log; done; \
 	exit $$status
