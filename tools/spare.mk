@@ -136,4 +136,4 @@ $(SPARE_FLOW)/clusters.png: $(SPARE_FLOW)/final.def flow/spare_picture.tcl
 .PHONY: spare-floorplan
 spare-floorplan:
 	$(call need,spare-floorplan,$(SPARE_FLOW)/1_spare.def)
-	$(CHECK_FLOORPLAN) --flow flow --placed $(SPARE_FLOW)/1_spare.def
+	python3 flow/check_floorplan.py --floorplan $(RELEASE_FLOW)/2_swap.def --lef $(FLOW_LEFS) --flow flow --placed $(SPARE_FLOW)/1_spare.def
