@@ -49,6 +49,19 @@ Verdicts of run release-1.3 with ``--release``::
 The base's listed miss in signoff/pending (the 12 pin-channel registers) is a row of the project's own
 and did not stop the release bars of ``rda_spare``.
 
-CHECKS
+The project's checks of the five layouts then ran side by side, and make ended with exit 2 after
+9,975 s. Every own check, hand-off check, LEF comparison, mask list, equivalence and BIST run through the
+TAP passed, each with its faulty twin refused, but one: the base's floorplan check looked for release
+1.0's floorplan DEF in the base's own folder and could not run. Commit 750c48b points it at release 1.0's,
+and on the working folder's base it passes::
+
+    release 1.0, revision 2, grade, base, revision 3: own-checks: all passed; check-handoff: all passed
+    PASS spares: 43 clusters, 645 cells, 0 used (base) and 2 used (revision 3)
+    metal-masks: a GDS with one cell moved refused
+    metal-registers: 32 registers
+    metal-equiv: revision 3's layout netlist equals its synthesized RTL
+    spare-equiv: the base's netlist equals revision 2's
+    FAIL check_floorplan: cannot run: [Errno 2] No such file or directory: 'build/spare/flow/2_swap.def'
+
 
 A release run of commit 7168ad2 or later, with at most three runs at once, is the next step.
