@@ -1,9 +1,9 @@
-Release 1.3 attempt
-===================
+Release 1.3
+===========
 
-Release 1.3 is to add the spare cell base ``rda_spare`` and revision 3 ``rda_metal`` to releases 1.0,
-1.1 and 1.2. It is not released yet: no clean clone's ``make signoff RELEASE=1`` has ended with exit 0
-on all five configurations.
+Release 1.3 adds the spare cell base ``rda_spare`` and revision 3 ``rda_metal`` to releases 1.0, 1.1
+and 1.2. It is commit a0bf26f, released by run release-1.3b below. The two runs before it did not
+release, and are kept here with what stopped them.
 
 First run, commit c7f564d
 -------------------------
@@ -64,4 +64,53 @@ and on the working folder's base it passes::
     FAIL check_floorplan: cannot run: [Errno 2] No such file or directory: 'build/spare/flow/2_swap.def'
 
 
-A release run of commit 7168ad2 or later, with at most three runs at once, is the next step.
+Third run, commit a0bf26f (run release-1.3b)
+--------------------------------------------
+
+A new clean clone beside the checkout, with an empty build folder, ran ``make signoff RELEASE=1 JOBS=3
+THREADS=8`` from 14:06, with at most three sign-offs or check groups at once. It ended with exit
+0 after 15,863 s (at 18:30). The five final DEFs were rebuilt byte for byte as above (``0320d252...``,
+``27e162f0...``, ``5075485a...``, ``249b0f07...``, ``bfc9b75d...``). The sign-offs of ``rda``,
+``rda_eco`` and ``rda_9600`` ran first, side by side, and those of ``rda_spare`` and ``rda_metal`` after
+them. Memory in use read 22 to 26 GB of 47 GB at the four times it was sampled during the sign-offs.
+
+=============  =======================  ==================================================
+configuration  verdict of release-1.3b  lock, frozen, goals and record items
+=============  =======================  ==================================================
+``rda``        SIGNOFF PASS, 29 passed  lock 3 of 3, goals 5 of 5, record 19 of 19
+``rda_eco``    SIGNOFF PASS, 30 passed  lock 2 of 2, frozen 7 of 7, goals 9 of 9, record 19 of 19
+``rda_9600``   SIGNOFF PASS, 30 passed  lock 3 of 3, frozen 4 of 4, goals 5 of 5, record 19 of 19
+``rda_spare``  SIGNOFF PASS, 30 passed  lock 2 of 2, frozen 6 of 6, goals 9 of 9, record 19 of 19
+``rda_metal``  SIGNOFF PASS, 30 passed  lock 2 of 2, frozen 14 of 14, goals 10 of 10, record 19 of 19
+=============  =======================  ==================================================
+
+The sign-off's figures of the run (worst setup and hold slack over every mode and corner, and
+power)::
+
+    rda        setup_slack_ns=0.109    hold_slack_ns=0.006105  power_mw=78.071
+    rda_eco    setup_slack_ns=0.10892  hold_slack_ns=0.006105  power_mw=78.005
+    rda_9600   setup_slack_ns=0.028554 hold_slack_ns=0.006105  power_mw=87.339
+    rda_spare  setup_slack_ns=0.1101   hold_slack_ns=0.006105  power_mw=78.011
+    rda_metal  setup_slack_ns=0.10893  hold_slack_ns=0.006105  power_mw=78.011
+
+The project's checks of the five layouts then ran, three groups at once. Excerpts of their logs::
+
+    release 1.0, revision 2, grade: own checks, hand-off checks, BIST netlist: exit 0 each
+    PASS check_floorplan (base): utilization 53.97% at floorplan over the 18790.8 um2 core
+    PASS spares: 43 clusters, 645 cells, 0 used; every register of the 11 units within 20 um but the
+      12 listed in the pin channels, worst 19.98 um (u_sub0.u_queue.head_data_q[245]$_DFF_P_, spare_40)
+    check-spares-bad: refused: FAIL spares: distance: 380 of 1334 registers of u_sub0.u_queue lie
+      beyond 20 um of every cluster centre
+    PASS spares (revision 3): 43 clusters, 645 cells, 2 used
+    PASS bist-netlist (base and revision 3): the fault-free run passed and the stuck bit failed
+      u_sub1.u_buffer.g_macro[3].u_sram.u_macro alone
+    PASS lef-compare (base against release 1.1): obstructions differ on 2 of 13 layers
+    PASS lef-compare (revision 3 against the base): obstructions differ on 1 of 13 layers, none new
+    PASS mask-list: every layer below M1 equal; differing at M1 and above: M1, M2, V1, V2, M3, V3, M4
+    metal-masks: a GDS with one cell moved refused
+    metal-registers: 32 registers
+    spare-equiv: the base's netlist equals revision 2's
+    metal-equiv: revision 3's layout netlist equals its synthesized RTL
+
+Every own check, hand-off check, LEF comparison, mask list, equivalence and BIST run through the TAP
+passed, each with its faulty twin refused. The check groups' exit status was 0 for all five.

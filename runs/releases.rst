@@ -7,6 +7,51 @@ figures with runs/signoff.csv, whose rows come from a separate run with ``--reco
 the README gives for a configuration are those of its run of record, on the same final DEF that the
 release run rebuilt byte for byte.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit a0bf26f. It adds the spare cell base ``rda_spare`` and revision 3 ``rda_metal``
+beside releases 1.0 to 1.2, both with ``clk`` at 0.937 ns under the limits of ``rda`` (specification,
+Spare cells and a metal-only change). The base is revision 2's routed layout (release 1.1) with 43
+clusters of 645 spare and tie cells on free sites and only their tie nets routed. Revision 3 changes
+ERRLOG's read while its valid bit is 0 and reads 0x52444103 from ID (interface specification,
+Registers), as a metal-only change of the base on two spare OR gates with eight nets rerouted on M2 and
+M3. From this release ``make signoff`` builds the five layouts and signs off the five configurations,
+at most three runs at once, and goes on past a failure of revision 3's build.
+
+Run release-1.3b released it, ending with exit 0 after 15,863 s, with all five final DEFs equal to those
+of the working folder and every project check of the five layouts passing with its faulty twin refused.
+
+=============  ========================  ==================================================
+configuration  verdict of release-1.3b   lock, frozen, goals and record items
+=============  ========================  ==================================================
+``rda``        SIGNOFF PASS, 29 passed   lock 3 of 3, goals 5 of 5, record 19 of 19
+``rda_eco``    SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 7 of 7, goals 9 of 9, record 19 of 19
+``rda_9600``   SIGNOFF PASS, 30 passed   lock 3 of 3, frozen 4 of 4, goals 5 of 5, record 19 of 19
+``rda_spare``  SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 6 of 6, goals 9 of 9, record 19 of 19
+``rda_metal``  SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 14 of 14, goals 10 of 10, record 19 of 19
+=============  ========================  ==================================================
+
+The figures of the base and revision 3 are from runs record-spare and record-metal, sign-offs with
+``--record`` in the working folder on the layouts that the scripts of commit f23ca7d build, and from
+their own checks on those layouts (run record Spare cell base and revision 3). Worst slack against
+release 1.1:
+
+===================  ===========  ===========  ===========
+figure               release 1.1  base         revision 3
+===================  ===========  ===========  ===========
+setup, SS            +108.9 ps    +110.1 ps    +108.9 ps
+hold, SS             +25.1 ps     +25.1 ps     +25.1 ps
+setup, FF            +281.3 ps    +281.6 ps    +281.6 ps
+hold, FF             +6.1 ps      +6.1 ps      +6.1 ps
+===================  ===========  ===========  ===========
+
+The base misses its distance rule at 12 registers inside the macro row's pin channels (20.20 to 24.60
+um against 20 um), which stands in signoff/pending with its cause. Two clean runs before release-1.3b
+did not release: the first found revision 3's sources missing from its layout target, and the second
+(run release-1.3) ran five sign-offs side by side, and the kernel ended the grade's for want of memory.
+The run record Release 1.3 gives the three runs.
+
 Release 1.2
 -----------
 
