@@ -208,3 +208,41 @@ $(METAL_FLOW)/fix.png: $(METAL_FLOW)/final.def flow/spare_picture.tcl
 	  PICTURE_NETS='metal_* _07247_ _29777_ _29958_ eco2__30022_' PICTURE_WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl \
 	  > $(METAL_FLOW)/logs/fix_picture.log 2>&1 && convert $(METAL_FLOW)/fix_full.png -resize $(PICTURE_WIDTH)x -colors 64 $@
+
+# Revision 3's bench on revision 3's final netlist: the bench's twelve runs in the simulator at zero delay
+# (the kit's cell models with their specify blocks off, no SDF), each ending BENCH PASS. The same bench
+# on the base's final netlist, which has revision 2's function, must end BENCH FAIL in the registers run.
+METAL_NETLIST_BENCH := $(METAL_DIR)/netlist-bench
+METAL_NETLIST_SIM = timeout 900 poppy sim --top $(BENCH_TOP) -nospecify --seed 1 --threads 4 -f $(1)
+define metal_bench_files
+	$(call need,metal-netlist-bench,$(1) $(METAL_SRC)/tb/rda_model.sv $(METAL_SRC)/tb/rda_tb.sv tb/models/fakeregfile_128x64.sv)
+	@printf '%s\n' $(KIT_MODELS) $(METAL_NETLIST_BENCH)/kit_cells.v tb/models/fakeregfile_128x64.sv $(1) \
+	  $(METAL_SRC)/tb/rda_model.sv $(METAL_SRC)/tb/rda_tb.sv > $(2)
+endef
+.PHONY: metal-netlist-bench metal-netlist-bench-bad
+$(METAL_NETLIST_BENCH)/kit_cells.v: tests/kit_cells.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	python3 tests/kit_cells.py --out $@ $(KIT_MODELS)
+
+metal-netlist-bench: metal-source $(METAL_FLOW)/final.v $(METAL_NETLIST_BENCH)/kit_cells.v
+	$(call metal_bench_files,$(METAL_FLOW)/final.v,$(METAL_NETLIST_BENCH)/files.f)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/+/ +/g'); \
+	  $(call METAL_NETLIST_SIM,$(METAL_NETLIST_BENCH)/files.f) $$args +period_ns=$(PERIOD_NS) \
+	    > $(METAL_NETLIST_BENCH)/$$run.log 2>&1 || status=1; \
+	  last=$$(tail -1 $(METAL_NETLIST_BENCH)/$$run.log); \
+	  echo "metal-netlist-bench: $$run: $$last"; [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL metal-netlist-bench: a run on revision 3's final netlist did not pass"; exit 1; fi; \
+	echo "PASS metal-netlist-bench: $(words $(BENCH_RUNS)) runs of revision 3's bench pass on its final netlist (zero delay)"
+
+metal-netlist-bench-bad: metal-source $(SPARE_FLOW)/final.v $(METAL_NETLIST_BENCH)/kit_cells.v
+	@mkdir -p $(METAL_NETLIST_BENCH)/bad
+	$(call metal_bench_files,$(SPARE_FLOW)/final.v,$(METAL_NETLIST_BENCH)/bad/files.f)
+	@log=$(METAL_NETLIST_BENCH)/bad/registers.log; \
+	$(call METAL_NETLIST_SIM,$(METAL_NETLIST_BENCH)/bad/files.f) +test=registers +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	last=$$(tail -1 $$log); \
+	case "$$last" in \
+	  "BENCH FAIL"*) echo "metal-netlist-bench-bad: the base's netlist refused: $$last, first: $$(grep -m1 '^ERROR' $$log | cut -c1-200)";; \
+	  *) echo "FAIL metal-netlist-bench-bad: the base's netlist ended '$$last'"; exit 1;; \
+	esac
