@@ -90,7 +90,8 @@ CHECK_GROUPS := checks:"check-chains own-checks check-handoff bist-netlist" \
   eco-checks:"eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad" \
   grade-checks:"grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad" \
   spare-checks:"spare-checks check-handoff-spare spare-views spare-equiv spare-equiv-bad" \
-  metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-registers metal-equiv metal-equiv-bad"
+  metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-registers metal-equiv metal-equiv-bad \
+    metal-netlist-bench metal-netlist-bench-bad"
 # At most SIGNOFF_PARALLEL runs go at once: five whole sign-offs side by side ran the machine's 47 GB out
 # of memory, and the kernel ended one of them.
 SIGNOFF_PARALLEL ?= 3
