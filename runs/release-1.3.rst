@@ -114,3 +114,7 @@ The project's checks of the five layouts then ran, three groups at once. Excerpt
 
 Every own check, hand-off check, LEF comparison, mask list, equivalence and BIST run through the TAP
 passed, each with its faulty twin refused. The check groups' exit status was 0 for all five.
+
+Revision 3's bench on its final netlist was not among these checks: its target came after the release
+commit (547fef4) and ran in the working folder on the same final netlist (run record Spare cell base and
+revision 3, Revision 3's bench on its final netlist).

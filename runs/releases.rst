@@ -50,7 +50,8 @@ The base misses its distance rule at 12 registers inside the macro row's pin cha
 um against 20 um), which stands in signoff/pending with its cause. Two clean runs before release-1.3b
 did not release: the first found revision 3's sources missing from its layout target, and the second
 (run release-1.3) ran five sign-offs side by side, and the kernel ended the grade's for want of memory.
-The run record Release 1.3 gives the three runs.
+The run record Release 1.3 gives the three runs. Revision 3's bench on its final netlist came after the
+release commit and ran in the working folder on the same netlist, not in run release-1.3b.
 
 Release 1.2
 -----------

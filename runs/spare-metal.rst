@@ -138,6 +138,23 @@ revision 3's bench (68.29 GB/s, latency 7), coverage 99.76% of lines and 99.69% 
 Revision 3's worst setup at SS is 1.2 ps below the base's on the same path (``ret1_ready`` into a return
 queue clock gate), which the fix does not touch; it equals release 1.1's +108.9 ps.
 
+Revision 3's bench on its final netlist
+---------------------------------------
+
+``make metal-netlist-bench`` (commit 547fef4, run metal-netlist-bench in the working folder, on the final
+netlist that run release-1.3b also built, sha256 ``d725f74f...``) ran the bench's twelve runs on
+revision 3's final netlist with the kit's cell models at zero delay, and ``make metal-netlist-bench-bad``
+ran the registers run on the base's final netlist, which has revision 2's function::
+
+    metal-netlist-bench: test=registers: BENCH PASS
+    metal-netlist-bench: test=bist_fault+sram_fault=7:20: BENCH PASS
+    PASS metal-netlist-bench: 12 runs of revision 3's bench pass on its final netlist (zero delay)
+    metal-netlist-bench-bad: the base's netlist refused: BENCH FAIL (67 errors), first: ERROR edge 105,
+      98.800 ns: register 0x00 reads 0x52444102, expected 0x52444103 (mask 0xffffffff)
+
+The target was added after run release-1.3b, so that release run did not run it; ``make signoff`` runs it
+among revision 3's checks from commit 28b153c.
+
 What failed or went unchecked
 -----------------------------
 
@@ -146,5 +163,7 @@ What failed or went unchecked
   alone closed.
 - The check-mode timing session sources the release's load script, which marks port buffers
   ``dont_touch`` by name; it edits nothing.
+- Revision 3's bench on its final netlist runs at zero delay, and was not part of run release-1.3b
+  (above).
 - The floorplan check runs on the base's placement before fill (``make spare-floorplan``); on revision
   3, whose cells and places are the base's (frozen ``base_layers``), it was not run again.
