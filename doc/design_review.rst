@@ -362,7 +362,8 @@ fix column gives the disposition as built.
        (passes on revision 3, and fails on revision 2's RTL in the registers,
        errors, resets and random runs), and the same bench on
        ``rda_metal``'s final netlist at zero delay (12 runs pass, the
-       registers run fails on the base's netlist; run metal-netlist-bench)
+       registers run fails on the base's netlist; runs metal-netlist-bench
+       and release-1.3c)
    * - M2
      - The router's incremental mode on a routed layout also moves untouched
        neighbours and clock trunks whatever their wire type (revision 2

@@ -10,7 +10,7 @@ release run rebuilt byte for byte.
 Release 1.3
 -----------
 
-Release 1.3 is commit a0bf26f. It adds the spare cell base ``rda_spare`` and revision 3 ``rda_metal``
+Release 1.3 is commit 4d62101. It adds the spare cell base ``rda_spare`` and revision 3 ``rda_metal``
 beside releases 1.0 to 1.2, both with ``clk`` at 0.937 ns under the limits of ``rda`` (specification,
 Spare cells and a metal-only change). The base is revision 2's routed layout (release 1.1) with 43
 clusters of 645 spare and tie cells on free sites and only their tie nets routed. Revision 3 changes
@@ -19,11 +19,12 @@ Registers), as a metal-only change of the base on two spare OR gates with eight 
 M3. From this release ``make signoff`` builds the five layouts and signs off the five configurations,
 at most three runs at once, and goes on past a failure of revision 3's build.
 
-Run release-1.3b released it, ending with exit 0 after 15,863 s, with all five final DEFs equal to those
-of the working folder and every project check of the five layouts passing with its faulty twin refused.
+Run release-1.3c released it, ending with exit 0 after 14,558 s, with all five final DEFs equal to those
+of the working folder and every project check of the five layouts passing with its faulty twin refused,
+revision 3's bench on its final netlist among them.
 
 =============  ========================  ==================================================
-configuration  verdict of release-1.3b   lock, frozen, goals and record items
+configuration  verdict of release-1.3c   lock, frozen, goals and record items
 =============  ========================  ==================================================
 ``rda``        SIGNOFF PASS, 29 passed   lock 3 of 3, goals 5 of 5, record 19 of 19
 ``rda_eco``    SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 7 of 7, goals 9 of 9, record 19 of 19
@@ -47,11 +48,11 @@ hold, FF             +6.1 ps      +6.1 ps      +6.1 ps
 ===================  ===========  ===========  ===========
 
 The base misses its distance rule at 12 registers inside the macro row's pin channels (20.20 to 24.60
-um against 20 um), which stands in signoff/pending with its cause. Two clean runs before release-1.3b
-did not release: the first found revision 3's sources missing from its layout target, and the second
-(run release-1.3) ran five sign-offs side by side, and the kernel ended the grade's for want of memory.
-The run record Release 1.3 gives the three runs. Revision 3's bench on its final netlist came after the
-release commit and ran in the working folder on the same netlist, not in run release-1.3b.
+um against 20 um), which stands in signoff/pending with its cause. Three clean runs before release-1.3c
+did not release: the first found revision 3's sources missing from its layout target; the second (run
+release-1.3) ran five sign-offs side by side, and the kernel ended the grade's for want of memory; the
+third (run release-1.3b, commit a0bf26f) passed all that its commit ran, but that commit did not yet run
+revision 3's bench on its final netlist. The run record Release 1.3 gives the four runs.
 
 Release 1.2
 -----------

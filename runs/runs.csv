@@ -28,3 +28,4 @@ record-metal,2026-12-25,f23ca7d,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,SIG
 release-1.3,2026-12-25,cf870a8,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,clean clone make signoff RELEASE=1: five final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_spare 30 rda_metal 30 with record 19/19 each; the grade's sign-off ended by an out-of-memory kill with five sign-offs side by side; not a release
 release-1.3b,2026-12-25,a0bf26f,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,release 1.3: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 15863 s with at most three runs at once; five final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 rda_spare 30 rda_metal 30 with record 19/19 each; every own check hand-off check LEF comparison mask list equivalence and BIST netlist run passes
 metal-netlist-bench,2026-12-25,547fef4,netlist bench,,,,,,,47835,revision 3's bench on its final netlist at zero delay in the working folder: 12 runs BENCH PASS; registers run on the base's final netlist BENCH FAIL 67 errors (ID 0x52444102 first); not part of run release-1.3b
+release-1.3c,2026-12-25,4d62101,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,release 1.3: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 14558 s with at most three runs at once; five final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 rda_spare 30 rda_metal 30 with record 19/19 each; every own check hand-off check LEF comparison mask list equivalence BIST netlist run and revision 3 netlist bench passes with its faulty twin refused

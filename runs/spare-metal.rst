@@ -142,7 +142,7 @@ Revision 3's bench on its final netlist
 ---------------------------------------
 
 ``make metal-netlist-bench`` (commit 547fef4, run metal-netlist-bench in the working folder, on the final
-netlist that run release-1.3b also built, sha256 ``d725f74f...``) ran the bench's twelve runs on
+netlist that runs release-1.3b and release-1.3c also built, sha256 ``d725f74f...``) ran the bench's twelve runs on
 revision 3's final netlist with the kit's cell models at zero delay, and ``make metal-netlist-bench-bad``
 ran the registers run on the base's final netlist, which has revision 2's function::
 
@@ -153,7 +153,8 @@ ran the registers run on the base's final netlist, which has revision 2's functi
       98.800 ns: register 0x00 reads 0x52444102, expected 0x52444103 (mask 0xffffffff)
 
 The target was added after run release-1.3b, so that release run did not run it; ``make signoff`` runs it
-among revision 3's checks from commit 28b153c.
+among revision 3's checks from commit 28b153c, and release run release-1.3c (commit 4d62101) ran it with
+the same two results (run record Release 1.3).
 
 What failed or went unchecked
 -----------------------------
@@ -163,7 +164,7 @@ What failed or went unchecked
   alone closed.
 - The check-mode timing session sources the release's load script, which marks port buffers
   ``dont_touch`` by name; it edits nothing.
-- Revision 3's bench on its final netlist runs at zero delay, and was not part of run release-1.3b
-  (above).
+- Revision 3's bench on its final netlist runs at zero delay; it was not part of run release-1.3b and
+  ran in run release-1.3c (above).
 - The floorplan check runs on the base's placement before fill (``make spare-floorplan``); on revision
   3, whose cells and places are the base's (frozen ``base_layers``), it was not run again.
