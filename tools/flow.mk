@@ -10,11 +10,24 @@ PICTURE_WIDTH ?= 800
 
 export PLATFORM_DIR
 
+# A configuration built from the same scripts with other settings (the area derivative) gives them here as
+# the environment of every session, and names further inputs of every stage; both are empty for release 1.0.
+FLOW_ENV ?=
+FLOW_EXTRA_INPUTS ?=
+# settings of the sessions from the clock tree on, once the port buffers stand
+LATE_ENV ?=
+# hold margin of the repair on the routed layout, in ps: 2 in the releases
+ROUTED_HOLD_MARGIN ?= 2
+FLOW_SETTINGS = $(if $(strip $(FLOW_ENV) $(LATE_ENV)), $(strip $(FLOW_ENV) $(LATE_ENV)))
+# the DEF that the scan stitch reads: the global placement, or a stage between it and detailed placement
+STITCH_IN ?= $(FLOW_BUILD)/4_gpl.def
+HIERARCHY_RTL ?= $(RTL_FILES)
+
 FLOW_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
-FLOW_COMMON := flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+FLOW_COMMON := flow/load.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl) $(FLOW_EXTRA_INPUTS)
 FLOW_TOOL := $(shell $(LAYPNR) -version 2>/dev/null)
-FLOW_RUN = DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) $(LAYPNR) -threads $(THREADS) -no_splash -exit
+FLOW_RUN = $(FLOW_ENV) DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 .PHONY: floorplan gpl place picture place-report check-floorplan check-floorplan-cases check-gpl-cases stitch handoff-chains \
   tree restitch cts grt route eco final gds route-report route-picture check-chains FORCE
@@ -58,24 +71,24 @@ define run_stage
 endef
 
 $(FLOW_BUILD)/1_floorplan.sha: $(FLOW_NETLIST) FORCE
-	$(call stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_map.tcl flow/macros.tcl flow/pins.tcl $(FLOW_NETLIST),$(FLOW_TOOL) $(FLOW_LEFS))
+	$(call stamp,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_map.tcl flow/macros.tcl flow/pins.tcl $(FLOW_NETLIST),$(FLOW_TOOL) $(FLOW_LEFS)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.sha
 	$(call run_stage,$<,1_floorplan.log,OUT_DEF=$@ $(FLOW_RUN) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/2_swap.sha: $(FLOW_BUILD)/1_floorplan.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/scan_swap.tcl flow/scan_map.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) flow/scan_swap.tcl flow/scan_map.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/2_swap.def: $(FLOW_BUILD)/2_swap.sha
 	$(call run_stage,$<,2_swap.log,IN_DEF=$(FLOW_BUILD)/1_floorplan.def OUT_DEF=$@ $(FLOW_RUN) flow/scan_swap.tcl)
 
 $(FLOW_BUILD)/3_pdn.sha: $(FLOW_BUILD)/2_swap.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/pdn.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) flow/pdn.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/3_pdn.def: $(FLOW_BUILD)/3_pdn.sha
 	$(call run_stage,$<,3_pdn.log,IN_DEF=$(FLOW_BUILD)/2_swap.def OUT_DEF=$@ $(FLOW_RUN) flow/pdn.tcl)
 
 # global placement fails on the landing checks: constraints that match nothing, unconstrained endpoints,
 # illegal macros and loose supplies
 $(FLOW_BUILD)/4_gpl.sha: $(FLOW_BUILD)/3_pdn.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/landing.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/landing.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/4_gpl.def: $(FLOW_BUILD)/4_gpl.sha
 	$(call run_stage,$<,4_gpl.log,PLACE_STEP=global REPORTS_DIR=$(FLOW_BUILD)/reports/landing IN_DEF=$(FLOW_BUILD)/3_pdn.def \
 	  OUT_DEF=$@ $(FLOW_RUN) flow/place.tcl)
@@ -84,20 +97,20 @@ $(FLOW_BUILD)/4_gpl.def: $(FLOW_BUILD)/4_gpl.sha
 # with its hierarchy kept.
 HIERARCHY_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 $(FLOW_BUILD)/hierarchy.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(HIERARCHY_LIBS),$(shell gatesyn --version 2>/dev/null))
+	$(call stamp,$(HIERARCHY_RTL) $(HIERARCHY_LIBS),$(shell gatesyn --version 2>/dev/null))
 $(FLOW_BUILD)/hierarchy.sv: $(FLOW_BUILD)/hierarchy.sha
-	$(call run_stage,$<,hierarchy.log,gatesyn elab --top rda --keep-hier $(addprefix --lib ,$(HIERARCHY_LIBS)) -o $@ $(RTL_FILES))
+	$(call run_stage,$<,hierarchy.log,gatesyn elab --top rda --keep-hier $(addprefix --lib ,$(HIERARCHY_LIBS)) -o $@ $(HIERARCHY_RTL))
 
 # scan chains stitched in the order of the global placement, and stitched again by leaf once the clock
 # tree stands; only the second stitch writes the chain definitions beside the DEF
-$(FLOW_BUILD)/4_stitch.sha: $(FLOW_BUILD)/4_gpl.def $(FLOW_BUILD)/hierarchy.sv FORCE
-	$(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL))
+$(FLOW_BUILD)/4_stitch.sha: $(STITCH_IN) $(FLOW_BUILD)/hierarchy.sv FORCE
+	$(call stamp,$(FLOW_COMMON) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/4_stitch.def: $(FLOW_BUILD)/4_stitch.sha
-	$(call run_stage,$<,4_stitch.log,STITCH_STEP=placement CHAINS_DIR=$(FLOW_BUILD)/placement_chains IN_DEF=$(FLOW_BUILD)/4_gpl.def \
+	$(call run_stage,$<,4_stitch.log,STITCH_STEP=placement CHAINS_DIR=$(FLOW_BUILD)/placement_chains IN_DEF=$(STITCH_IN) \
 	  HIERARCHY=$(FLOW_BUILD)/hierarchy.sv OUT_DEF=$@ $(FLOW_RUN) flow/scan_stitch.tcl)
 
 $(FLOW_BUILD)/5_place.sha: $(FLOW_BUILD)/4_stitch.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/port_buffers.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) flow/place.tcl flow/port_buffers.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/5_place.def: $(FLOW_BUILD)/5_place.sha
 	$(call run_stage,$<,5_place.log,PLACE_STEP=detail IN_DEF=$(FLOW_BUILD)/4_stitch.def OUT_DEF=$@ $(FLOW_RUN) flow/place.tcl)
 
@@ -111,7 +124,7 @@ handoff-chains: $(FLOW_BUILD)/6_restitch.def
 
 # timing, area and global-route overflow of the placed design
 $(FLOW_BUILD)/reports/place.sha: $(FLOW_BUILD)/5_place.def FORCE
-	$(call stamp,$(FLOW_COMMON) flow/report_place.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) flow/report_place.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/reports/place.log: $(FLOW_BUILD)/reports/place.sha
 	$(call run_stage,$<,place_report.log,REPORTS_DIR=$(FLOW_BUILD)/reports IN_DEF=$(FLOW_BUILD)/5_place.def \
 	  $(FLOW_RUN) flow/report_place.tcl && cp $(FLOW_BUILD)/logs/place_report.log $@)
@@ -126,7 +139,8 @@ $(FLOW_BUILD)/5_place.png: $(FLOW_BUILD)/picture.sha
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl && \
 	  convert $(FLOW_BUILD)/5_place_full.png -resize $(PICTURE_WIDTH)x -colors 32 $@)
 
-CHECK_FLOORPLAN = python3 flow/check_floorplan.py --floorplan $(FLOW_BUILD)/2_swap.def --lef $(FLOW_LEFS)
+CHECK_FLOORPLAN_ARGS ?=
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --floorplan $(FLOW_BUILD)/2_swap.def --lef $(FLOW_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
 check-floorplan: $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/2_swap.def check-floorplan-cases
 	$(CHECK_FLOORPLAN) --flow flow --placed $< --require-chains
@@ -197,53 +211,53 @@ WITHOUT_CHAINS = sed '/^SCANCHAINS/,/^END SCANCHAINS/d'
 LATE_SDC := flow/rda_flow.sdc
 ROUTED_REPAIR_TCL := tools/hooks/routed_repair.tcl
 LATE_COMMON := $(FLOW_COMMON) $(LATE_SDC) constraints/rda_tap.sdc constraints/rda_shift.sdc flow/repair_shift.tcl $(ROUTED_REPAIR_TCL)
-LATE_RUN = ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) SDC_FILE=$(LATE_SDC) CORNERS="SS FF" $(LAYPNR) -threads $(THREADS) -no_splash -exit
+LATE_RUN = $(FLOW_ENV) $(LATE_ENV) ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) SDC_FILE=$(LATE_SDC) CORNERS="SS FF" $(LAYPNR) -threads $(THREADS) -no_splash -exit
 ROUTED_RUN = CLOCK_TREE_BUILT=1 $(LATE_RUN)
-SHIFT_RUN = ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda SDC_FILE=constraints/rda_shift.sdc CORNERS="SS FF" $(LAYPNR) -threads $(THREADS) \
+SHIFT_RUN = $(FLOW_ENV) $(LATE_ENV) ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda SDC_FILE=constraints/rda_shift.sdc CORNERS="SS FF" $(LAYPNR) -threads $(THREADS) \
   -no_splash -exit flow/repair_shift.tcl
 
 # the clock trees, the chains stitched again by leaf of the trees, then repair
 $(FLOW_BUILD)/6_tree.sha: $(FLOW_BUILD)/5_place.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/cts.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/cts.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/6_tree.def: $(FLOW_BUILD)/6_tree.sha
 	$(call run_stage,$<,6_tree.log,CTS_STEP=tree IN_DEF=$(FLOW_BUILD)/5_place.def OUT_DEF=$@ $(LATE_RUN) flow/cts.tcl)
 
 $(FLOW_BUILD)/6_restitch.sha: $(FLOW_BUILD)/6_tree.def $(FLOW_BUILD)/hierarchy.sv FORCE
-	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) flow/scan_stitch.tcl $(filter-out FORCE,$^),$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/6_restitch.def: $(FLOW_BUILD)/6_restitch.sha
 	$(call run_stage,$<,6_restitch.log,STITCH_STEP=tree CHAINS_DIR=$(FLOW_BUILD) IN_DEF=$(FLOW_BUILD)/6_tree.def OUT_DEF=$@ \
 	  HIERARCHY=$(FLOW_BUILD)/hierarchy.sv $(ROUTED_RUN) flow/scan_stitch.tcl)
 
 $(FLOW_BUILD)/6_cts.sha: $(FLOW_BUILD)/6_restitch.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/cts.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/cts.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/6_cts.def: $(FLOW_BUILD)/6_cts.sha
 	$(call run_stage,$<,6_cts.log,CTS_STEP=repair IN_DEF=$(FLOW_BUILD)/6_restitch.def OUT_DEF=$(@:.def=_func.def) $(ROUTED_RUN) flow/cts.tcl && \
 	  PARASITICS=placement HOLD_MARGIN=5 IN_DEF=$(@:.def=_func.def) OUT_DEF=$@ $(SHIFT_RUN))
 
 # global routing fails on any overflow that is left, and on setup missed by more than the repair can close
 $(FLOW_BUILD)/7_grt.sha: $(FLOW_BUILD)/6_cts.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/7_grt.def: $(FLOW_BUILD)/7_grt.sha
 	$(call run_stage,$<,7_grt.log,ROUTE_STEP=global REPORTS_DIR=$(FLOW_BUILD)/reports/grt IN_DEF=$(FLOW_BUILD)/6_cts.def \
 	  OUT_DEF=$(@:.def=_func.def) $(ROUTED_RUN) flow/route.tcl && \
 	  PARASITICS=global_route HOLD_MARGIN=5 IN_DEF=$(@:.def=_func.def) OUT_DEF=$@ $(SHIFT_RUN))
 
 $(FLOW_BUILD)/8_route.sha: $(FLOW_BUILD)/7_grt.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/8_route.def: $(FLOW_BUILD)/8_route.sha
 	$(call run_stage,$<,8_route.log,ROUTE_STEP=detail REPORTS_DIR=$(FLOW_BUILD)/reports/route IN_DEF=$(FLOW_BUILD)/7_grt.def \
 	  OUT_DEF=$(@:.def=_func.def) $(ROUTED_RUN) flow/route.tcl && \
-	  PARASITICS=extracted HOLD_MARGIN=2 REPORTS_DIR=$(FLOW_BUILD)/reports/route IN_DEF=$(@:.def=_func.def) OUT_DEF=$@ $(SHIFT_RUN))
+	  PARASITICS=extracted HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) REPORTS_DIR=$(FLOW_BUILD)/reports/route IN_DEF=$(@:.def=_func.def) OUT_DEF=$@ $(SHIFT_RUN))
 	@grep -h "DRT-9910\|DRT-9905\|detailed_route: wall" $(FLOW_BUILD)/logs/8_route.log || true
 
 # ECO on the routed layout, a session a mode: each repairs what its extracted timing, limits and antennas
 # still miss, and passes the layout through unchanged where nothing misses. The functional mode is checked
 # again when the shift session changed the layout.
-ECO_RUN = CLOCK_TREE_BUILT=1 DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) CORNERS="SS FF" REPORTS_DIR=$(FLOW_BUILD)/reports/eco \
+ECO_RUN = $(FLOW_ENV) $(LATE_ENV) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda NETLIST=$(FLOW_NETLIST) CORNERS="SS FF" REPORTS_DIR=$(FLOW_BUILD)/reports/eco \
   $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/eco.tcl
 
 $(FLOW_BUILD)/8_eco.sha: $(FLOW_BUILD)/8_route.def FORCE
-	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) constraints/rda_tap.sdc constraints/rda_shift.sdc flow/eco.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(FLOW_COMMON) $(LATE_SDC) constraints/rda_tap.sdc constraints/rda_shift.sdc flow/eco.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/8_eco.def: $(FLOW_BUILD)/8_eco.sha
 	$(call run_stage,$<,8_eco.log,rm -rf $(FLOW_BUILD)/reports/eco && \
 	  ECO_LABEL=func SDC_FILE=$(LATE_SDC) IN_DEF=$(FLOW_BUILD)/8_route.def OUT_DEF=$(@:.def=_func.def) $(ECO_RUN) && \
@@ -253,7 +267,7 @@ $(FLOW_BUILD)/8_eco.def: $(FLOW_BUILD)/8_eco.sha
 	@cat $(FLOW_BUILD)/reports/eco/eco.txt
 
 $(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/8_eco.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/route.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha
 	$(call run_stage,$<,final.log,ROUTE_STEP=final REPORTS_DIR=$(FLOW_BUILD)/reports/final IN_DEF=$(FLOW_BUILD)/8_eco.def \
 	  OUT_DEF=$@ OUT_NETLIST=$(FLOW_BUILD)/final.v $(ROUTED_RUN) flow/route.tcl && $(WITHOUT_CHAINS) -i $@)
@@ -271,7 +285,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.sha
 # timing of each stage from the clock tree on, one corner a session: the functional and shift modes at
 # both corners, the other modes too on the final layout, and the functional mode at the typical corner
 # for the clock slew
-REPORT_RUN = CLOCK_TREE_BUILT=1 DESIGN_NAME=rda REPORTS_DIR=$(FLOW_BUILD)/reports/timing $(LAYPNR) -threads $(THREADS) -no_splash -exit
+REPORT_RUN = $(FLOW_ENV) $(LATE_ENV) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda REPORTS_DIR=$(FLOW_BUILD)/reports/timing $(LAYPNR) -threads $(THREADS) -no_splash -exit
 define stage_report
 	for corner in SS FF TT; do \
 	  for mode in $(4); do \
@@ -284,7 +298,7 @@ define stage_report
 endef
 
 $(FLOW_BUILD)/reports/route.sha: $(FLOW_BUILD)/6_cts.def $(FLOW_BUILD)/7_grt.def $(FLOW_BUILD)/final.def FORCE
-	$(call stamp,$(LATE_COMMON) flow/report_stage.tcl $(filter-out FORCE,$^),$(FLOW_TOOL))
+	$(call stamp,$(LATE_COMMON) flow/report_stage.tcl $(filter-out FORCE,$^),$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/reports/route.txt: $(FLOW_BUILD)/reports/route.sha
 	@mkdir -p $(FLOW_BUILD)/reports/timing
 	@$(call stage_report,cts,$(FLOW_BUILD)/6_cts.def,placement,func shift)
@@ -306,14 +320,14 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final_picture.sha
 # The equivalence check reads the netlist of the global placement, written from its DEF.
 gpl: $(FLOW_BUILD)/4_gpl.v
 $(FLOW_BUILD)/4_gpl_netlist.sha: $(FLOW_BUILD)/4_gpl.def FORCE
-	$(call stamp,flow/load.tcl $<,$(FLOW_TOOL))
+	$(call stamp,flow/load.tcl $<,$(FLOW_TOOL)$(FLOW_SETTINGS))
 $(FLOW_BUILD)/4_gpl.v: $(FLOW_BUILD)/4_gpl_netlist.sha
 	$(call run_stage,$<,4_gpl_netlist.log,echo 'source flow/load.tcl; write_verilog $$::env(OUT_NETLIST)' \
 	  | IN_DEF=$(FLOW_BUILD)/4_gpl.def OUT_NETLIST=$@ $(FLOW_RUN) /dev/stdin)
 
 # every chain traced through the final layout, from scan_in to scan_out in its stitched order; a copy of
 # the layout with one scan input cut loose must be refused
-TRACE_RUN = CHAINS=$(FLOW_BUILD)/scan_chains.tsv $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/trace_chains.tcl
+TRACE_RUN = $(FLOW_ENV) $(LATE_ENV) CHAINS=$(FLOW_BUILD)/scan_chains.tsv $(LAYPNR) -threads $(THREADS) -no_splash -exit flow/trace_chains.tcl
 check-chains: $(FLOW_BUILD)/final.def
 	@mkdir -p $(FLOW_BUILD)/chain-cases
 	@sed '0,/ ( [^ ]* SI )/ s/ ( [^ ]* SI )//' $< > $(FLOW_BUILD)/chain-cases/open_scan_input.def

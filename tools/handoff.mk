@@ -18,6 +18,9 @@ HANDOFF_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7s
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 HANDOFF_FROM_LAYOUT := final.def final.v final.gds scan_chains.scandef scan_chains.tsv scan_chains_summary.tsv
 HANDOFF_CHAINS := rda.scandef rda_scan_chains.tsv rda_scan_chains_summary.tsv
+# the chain definitions handed off: release 1.0's, kept in the repository, or another layout's written beside it
+HANDOFF_CHAIN_DIR ?= handoff
+HANDOFF_CONFIG ?= signoff/rda.toml
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_sdc.tcl flow/extract_final.tcl \
   $(sort $(filter %.sdc %.tcl,$(wildcard constraints/* $(HANDOFF_CONSTRAINTS)/*))) $(wildcard /opt/signoff/sdc.tcl)
 
@@ -46,7 +49,7 @@ handoff:
 	  echo "handoff: the final stage in $(HANDOFF_LAYOUT) has not finished"; exit 1; \
 	fi
 	@mkdir -p $(HANDOFF_WORK)
-	@{ sha256sum $(addprefix $(HANDOFF_LAYOUT)/,$(HANDOFF_FROM_LAYOUT)) $(addprefix handoff/,$(HANDOFF_CHAINS)) $(HANDOFF_SCRIPTS) \
+	@{ sha256sum $(addprefix $(HANDOFF_LAYOUT)/,$(HANDOFF_FROM_LAYOUT)) $(addprefix $(HANDOFF_CHAIN_DIR)/,$(HANDOFF_CHAINS)) $(HANDOFF_SCRIPTS) \
 	  | awk '{ print $$1 }'; echo "constraints $(HANDOFF_CONSTRAINTS), derate statement $(HANDOFF_DERATE)"; \
 	  $(LAYPNR) -version; $(STA) -version; $(OPENROAD) -version; } > $(HANDOFF_WORK)/inputs.sha
 	@if [ -f $(HANDOFF_DIR)/rda.lef ] && cmp -s $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/inputs.done; then \
@@ -69,7 +72,7 @@ handoff-views:
 	  $(HANDOFF_LAYOUT)/scan_chains_summary.tsv $(HANDOFF_WORK)/
 	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/rda.gds
 	@cp $(HANDOFF_LAYOUT)/final.v $(HANDOFF_DIR)/rda.v
-	@cp $(addprefix handoff/,$(HANDOFF_CHAINS)) $(HANDOFF_DIR)/
+	@cp $(addprefix $(HANDOFF_CHAIN_DIR)/,$(HANDOFF_CHAINS)) $(HANDOFF_DIR)/
 	@if [ -f $(HANDOFF_LAYOUT)/final.sha ] && { ! cmp -s $(HANDOFF_LAYOUT)/final.sha $(HANDOFF_LAYOUT)/final.done || \
 	  ! cmp -s $(HANDOFF_LAYOUT)/final.def $(HANDOFF_WORK)/final.def; }; then \
 	  echo "handoff: the final stage ran while it was copied"; exit 1; \
@@ -154,7 +157,7 @@ check-handoff-netlist-bad:
 	$(call handoff_refusal,handoff-netlist,VSS is on VDD,$(HANDOFF_BAD)/netlist_pg.log,\
 	  $(HANDOFF_NETLIST_CHECK) $(HANDOFF_BAD)/shorted_ground.v --supplies)
 
-HANDOFF_LEF_CHECK = python3 flow/check_handoff_lef.py --def $(HANDOFF_WORK)/final.def --config signoff/rda.toml --lef
+HANDOFF_LEF_CHECK = python3 flow/check_handoff_lef.py --def $(HANDOFF_WORK)/final.def --config $(HANDOFF_CONFIG) --lef
 
 check-handoff-lef:
 	$(call handoff_need,handoff-lef,$(HANDOFF_DIR)/rda.lef $(HANDOFF_WORK)/final.def)

@@ -65,7 +65,9 @@ spare-picture: $(SPARE_FLOW)/final.gds
 
 # the base's own checks: spare clusters (mix, rows, ties, the distance rule) and their faulty twins
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spares
-SPARE_CHECK = timeout 300 python3 flow/check_spares.py --lef $(CHECK_LEFS) --channel-miss
+# the base lists its registers in the pin channels beyond the limit; the area derivative lists none
+SPARE_CHANNEL_MISS ?= --channel-miss
+SPARE_CHECK = timeout 300 python3 flow/check_spares.py --lef $(CHECK_LEFS) $(SPARE_CHANNEL_MISS)
 SPARE_MODE ?= --base
 .PHONY: check-spares check-spares-bad
 check-spares: check-layout
