@@ -24,6 +24,7 @@ include tools/flow.mk
 -include tools/grade.mk
 -include tools/spare.mk
 -include tools/metal.mk
+-include tools/compact.mk
 
 .PHONY: help ci function bench eco-bench mutants coverage early docs signoff bist-netlist handoff check-handoff
 
@@ -32,7 +33,8 @@ help:
 	@echo "make synth      synthesized netlist in build/synth"
 	@echo "make place      floorplan, scan flop swap, power grid and placement in build/flow"
 	@echo "make gds        chains, clock trees, routing, final views and GDS in build/flow"
-	@echo "make signoff    rebuild release 1.0, the ECO of revision 2, the speed grade, the spare cell base and revision 3 to GDS and hand-off views, run the whole sign-off of the five with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make signoff    rebuild release 1.0, the ECO of revision 2, the speed grade, the spare cell base, revision 3 and the area derivative to GDS and hand-off views, run the whole sign-off of the six with --record and the own checks (RELEASE=1: --release against the record)"
+	@echo "make compact-gds  area derivative rda_compact: revision 3 laid out by the whole flow in the smaller outline, spare clusters after global placement, in build/compact/flow"
 	@echo "make spare-gds  spare cell base rda_spare: clusters of spare cells in revision 2's routed layout, tie nets routed with every other wire held, fill and GDS in build/spare"
 	@echo "make metal-gds  revision 3 (rda_metal): the fix on the base's spares, its nets routed with every other wire held, timing checked, GDS in build/metal"
 	@echo "make eco-gds    revision 2: the patched RTL synthesized, its changed cones copied into release 1.0's routed layout, routed, filled and streamed in build/eco"
@@ -76,22 +78,27 @@ ci:
 SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 
 # Release 1.0 is built first, then the ECO of revision 2 on its layout, the speed grade and the spare cell
-# base on revision 2's, and revision 3 as a metal change of the base. A failure of revision 3's build or
-# checks leaves the other four configurations' sign-off running. The sign-off runs go side by side, each in
-# its own folder, and so do the project's checks of the five layouts; each log is shown when its run ends.
+# base on revision 2's, revision 3 as a metal change of the base, and the area derivative from revision 3's
+# synthesis. Revision 3 and the derivative are built inside the recipe, the derivative beside the first
+# sign-off runs, so that a failure of their builds or checks leaves the other configurations' sign-off
+# running. The sign-off runs go side by side, each in its own folder, and so do the project's checks of the
+# six layouts; each log is shown when its run ends. The derivative comes last and takes the free slot of
+# the second group.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_CONFIGS := rda:$(CONFIG) rda_eco:$(ECO_CONFIG) rda_9600:$(GRADE_CONFIG) rda_spare:$(SPARE_CONFIG) rda_metal:$(METAL_CONFIG)
+SIGNOFF_CONFIGS := rda:$(CONFIG) rda_eco:$(ECO_CONFIG) rda_9600:$(GRADE_CONFIG) rda_spare:$(SPARE_CONFIG) rda_metal:$(METAL_CONFIG) \
+  rda_compact:$(COMPACT_CONFIG)
 
 # The layouts are built by then, and the check runs must not walk the stages' stamps together, which
 # each rewrites: one such run stopped on the other's half-written stamp.
 HOLD_LAYOUTS = -o $(FLOW_BUILD)/final.def -o $(BUILD)/eco/flow/final.def -o $(BUILD)/grade/flow/final.def \
-  -o $(SPARE_FLOW)/final.def -o $(METAL_FLOW)/final.def
+  -o $(SPARE_FLOW)/final.def -o $(METAL_FLOW)/final.def -o $(COMPACT_FLOW)/final.def
 CHECK_GROUPS := checks:"check-chains own-checks check-handoff bist-netlist" \
   eco-checks:"eco-checks check-handoff-eco eco-views eco-equiv eco-equiv-bad" \
   grade-checks:"grade-checks check-handoff-9600 grade-views grade-equiv grade-equiv-bad" \
   spare-checks:"spare-checks check-handoff-spare spare-views spare-equiv spare-equiv-bad" \
   metal-checks:"metal-checks check-handoff-metal metal-views metal-masks metal-registers metal-equiv metal-equiv-bad \
-    metal-netlist-bench metal-netlist-bench-bad"
+    metal-netlist-bench metal-netlist-bench-bad" \
+  compact-checks:"compact-checks check-handoff-compact compact-equiv compact-equiv-bad compact-netlist-bench compact-netlist-bench-bad"
 # At most SIGNOFF_PARALLEL runs go at once: five whole sign-offs side by side ran the machine's 47 GB out
 # of memory, and the kernel ended one of them.
 SIGNOFF_PARALLEL ?= 3
@@ -99,9 +106,18 @@ signoff: gds handoff-chains handoff eco-gds handoff-eco grade-gds handoff-9600 s
 	@mkdir -p $(SIGNOFF_LOGS); status=0; rm -f $(SIGNOFF_LOGS)/*.status; \
 	$(MAKE) --no-print-directory metal-gds handoff-metal > $(SIGNOFF_LOGS)/metal-build.log 2>&1 || \
 	  { status=1; echo "revision 3's layout or views failed to build:"; tail -20 $(SIGNOFF_LOGS)/metal-build.log; }; \
+	{ $(MAKE) --no-print-directory compact-gds handoff-compact > $(SIGNOFF_LOGS)/compact-build.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/compact-build.status; } & \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
 	  name=$${entry%%:*}; \
+	  if [ $$name = rda_compact ]; then \
+	    while [ ! -f $(SIGNOFF_LOGS)/compact-build.status ]; do sleep 10; done; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/compact-build.status)" != 0 ]; then \
+	      echo "the area derivative's layout or views failed to build:"; tail -20 $(SIGNOFF_LOGS)/compact-build.log; \
+	      echo 1 > $(SIGNOFF_LOGS)/$$name.status; : > $(SIGNOFF_LOGS)/$$name.log; continue; \
+	    fi; \
+	  fi; \
 	  { signoff run $${entry#*:} -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status; } & \
 	done; wait; \
 	for entry in $(SIGNOFF_CONFIGS); do \

@@ -233,7 +233,7 @@ class Check:
         print("figure %s: %s" % (name, value))
 
 
-def check_utilization(check, floorplan, macros, flow_dir):
+def check_utilization(check, floorplan, macros, flow_dir, target, minimum, setting_given):
     core = core_of(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -245,12 +245,23 @@ def check_utilization(check, floorplan, macros, flow_dir):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = 100.0 * area / core_area
-    check.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-               "%.2f%% at floorplan with scan flops and macros over the %.1f um2 core (target %.1f%% +- %.1f)"
-               % (utilization, core_area, UTILIZATION, UTILIZATION_TOLERANCE))
-    setting = re.search(r"^set utilization ([0-9.]+)", open(flow_dir + "/floorplan.tcl").read(), re.M)
-    check.item("utilization setting", bool(setting) and abs(100 * float(setting.group(1)) - UTILIZATION) < 1e-6,
-               "floorplan.tcl sizes the core for %s" % (setting.group(1) if setting else "no utilization"))
+    if minimum:
+        check.item("utilization", utilization >= target,
+                   "%.2f%% at floorplan with scan flops and macros over the %.1f um2 core (at or above %.1f%%)"
+                   % (utilization, core_area, target))
+    else:
+        check.item("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   "%.2f%% at floorplan with scan flops and macros over the %.1f um2 core (target %.1f%% +- %.1f)"
+                   % (utilization, core_area, target, UTILIZATION_TOLERANCE))
+    # the script's default, or the setting that the flow ran it with
+    if setting_given is None:
+        setting = re.search(r"^set utilization \[expr \{\[info exists ::env\(FLOORPLAN_UTILIZATION\)\] \? \$::env\(FLOORPLAN_UTILIZATION\) : ([0-9.]+)\}\]",
+                            open(flow_dir + "/floorplan.tcl").read(), re.M)
+        value = setting.group(1) if setting else None
+    else:
+        value = setting_given
+    check.item("utilization setting", value is not None and abs(100 * float(value) - target) < 1e-6,
+               "floorplan.tcl sizes the core for %s" % (value if value is not None else "no utilization"))
     die = floorplan["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     check.item("outline", abs(ratio - 2.0) < 0.005, "die %.3f x %.3f um, ratio %.4f" % (die[2] - die[0], die[3] - die[1], ratio))
@@ -425,6 +436,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", required=True, help="folder of the layout scripts")
     parser.add_argument("--require-chains", action="store_true", help="fail when the DEF has no scan chains")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization in percent")
+    parser.add_argument("--minimum", action="store_true",
+                        help="hold the starting utilization at or above --utilization instead of within the tolerance")
+    parser.add_argument("--setting", help="the utilization that the flow gave the floorplan script, as a fraction")
     args = parser.parse_args()
 
     check = Check()
@@ -435,7 +450,7 @@ def main():
         unknown = sorted({c["master"] for c in placed["components"]} - set(macros))
         if unknown:
             raise Failure("no LEF for %s" % ", ".join(unknown[:5]))
-        check_utilization(check, floorplan, macros, args.flow)
+        check_utilization(check, floorplan, macros, args.flow, args.utilization, args.minimum, args.setting)
         check_keepout(check, placed, macros)
         pins = check_pins(check, placed)
         check_macros(check, placed, macros, pins)

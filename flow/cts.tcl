@@ -146,7 +146,7 @@ switch $::env(CTS_STEP) {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 5
+    repair_hold 5
     detailed_placement
     check_placement
     estimate_parasitics -placement

@@ -246,7 +246,7 @@ if {![llength $left]} {
       repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
     if {[llength [concat {*}[lmap corner $corners {dict get $figures $corner min ends}]]]} {
-      repair_timing -hold -hold_margin $hold_margin
+      repair_hold $hold_margin
     }
 
     # only new, resized and moved cells are placed; the others are locked around them

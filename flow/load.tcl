@@ -29,8 +29,49 @@ if {[info exists ::env(IN_DEF)]} {
   link_design $::env(DESIGN_NAME)
 }
 
-# the ports' own buffers are kept through every repair, which no DEF records
-set_dont_touch [get_cells -quiet port_buffer*]
+# The ports' own buffers are kept through every repair, which no DEF records. The releases find them by
+# the name that the port buffer stage gives them; where PORT_BUFFERS is "net" (the area derivative) they are
+# the buffers on a port's net, found by cell function and connection.
+if {[info exists ::env(PORT_BUFFERS)] && $::env(PORT_BUFFERS) eq "net"} {
+  set port_buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_buffers [string map {\\ ""} [[$iterm getInst] getName]]
+      }
+    }
+  }
+  if {[llength $port_buffers]} {
+    set_dont_touch [get_cells [lsort -unique $port_buffers]]
+  }
+} elseif {[info exists ::env(PORT_BUFFERS)] && $::env(PORT_BUFFERS) ne "name"} {
+  error "load: PORT_BUFFERS is $::env(PORT_BUFFERS), not name or net"
+} else {
+  set_dont_touch [get_cells -quiet port_buffer*]
+}
+
+# spare cells and their tie nets, named spare_* as the specification names them, are kept by every repair
+if {[llength [get_cells -quiet spare_*]]} {
+  set_dont_touch [get_cells spare_*]
+}
+if {[llength [get_nets -quiet spare_*]]} {
+  set_dont_touch [get_nets spare_*]
+}
+
+# Hold repair at a margin: the router's own step that pads no end already meeting the margin, in the file
+# that HOLD_REPAIR_TCL names (the area derivative), or repair_timing as the releases ran it.
+proc repair_hold {margin} {
+  if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    set ::hold_margin $margin
+    uplevel #0 [list source $::env(HOLD_REPAIR_TCL)]
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
 
 # port budgets count from the tree's mean arrival once it is built
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {

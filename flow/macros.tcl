@@ -5,7 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 set macro_master fakeregfile_128x64
 set macro_x0 31.04
 set macro_pitch 14.4
-set macro_y 25.92
+# the row may sit lower in a smaller outline, since it lies east of the keep-out
+set macro_y [expr {[info exists ::env(MACRO_ROW_Y)] ? $::env(MACRO_ROW_Y) : 25.92}]
 set macro_orient MX
 
 # subchannel from u_sub<s>, index from the one other number in the name (5s+j also accepted)

@@ -1,4 +1,4 @@
-# the final layout at one corner, in one mode, with extracted parasitics
+# the final layout at one corner, in one mode, with extracted parasitics, or a placed one with estimated wires
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 
@@ -20,8 +20,16 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_def $::env(IN_DEF)
 
-# port delays count from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-read_spef $::env(SPEF)
+# port delays count from the built tree; a placed layout (PARASITICS=placement) has ideal clocks and
+# wires estimated from the placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  set_routing_layers -signal M2-M7
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  read_spef $::env(SPEF)
+}

@@ -13,7 +13,7 @@ switch $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement
     read_sdc $::env(SDC_FILE)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold $::env(HOLD_MARGIN)
     detailed_placement
     check_placement
   }
@@ -21,7 +21,7 @@ switch $::env(PARASITICS) {
     global_route
     estimate_parasitics -global_routing
     read_sdc $::env(SDC_FILE)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold $::env(HOLD_MARGIN)
     detailed_placement
     check_placement
   }

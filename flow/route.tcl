@@ -16,7 +16,7 @@ switch $::env(ROUTE_STEP) {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
+    repair_hold 5
     detailed_placement
     check_placement
     global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -40,8 +40,9 @@ switch $::env(ROUTE_STEP) {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     read_sdc $::env(SDC_FILE)
 
-    # repair on the extracted wires, by the router's own step that the make include names
-    set hold_margin 2
+    # repair on the extracted wires, by the router's own step that the make include names, at a hold
+    # margin of 2 ps (the releases) or the one that ROUTED_HOLD_MARGIN gives
+    set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 2}]
     set drc_report $reports/route_drc.rpt
     source $::env(ROUTED_REPAIR_TCL)
   }

@@ -14,8 +14,18 @@ proc cell_states {} {
   return $states
 }
 
+# SPARE_STAGE is "routed" (the spare cell base: clusters on the free sites of a routed layout) or
+# "placement" (the area derivative: clusters after global placement, fixed in place before detailed
+# placement, which gives way to them)
+set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "routed"}]
+if {$stage ni {routed placement}} {
+  error "spare place: SPARE_STAGE is $stage, not routed or placement"
+}
+
 # the fill gives way to the spares and is placed again at the final stage
-remove_fillers
+if {$stage eq "routed"} {
+  remove_fillers
+}
 set start [cell_states]
 set kept [kept_cells]
 
@@ -26,7 +36,8 @@ set mix {
 }
 
 # free sites from the placed rows: rows, cells, hard blockages and macros, and the registers of the
-# control units by module
+# control units by module; after global placement only the fixed cells (taps) take sites, since the
+# others are still to be legalized around the clusters
 set units {u_regfile. u_reg_port. u_tap. u_mbist. u_intake. u_sub0.u_release. u_sub1.u_release. u_sub0.u_queue.
   u_sub1.u_queue. u_sub0.u_tracker. u_sub1.u_tracker.}
 set dump [open $work/sites.txt w]
@@ -42,7 +53,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "inst"}]
-  puts $dump "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$kind eq "macro" || $stage eq "routed" || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    puts $dump "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
   if {$kind eq "inst" && [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
     foreach unit $units {
       if {[string first $unit [$inst getName]] == 0} {
@@ -94,8 +107,9 @@ foreach {kind master} $mix {
 close $dump
 
 set avoid [expr {[file exists $work/avoid.txt] ? [list --avoid $work/avoid.txt --keep $work/keep.txt] : {}}]
+set cover [expr {[info exists ::env(SPARE_PLAN_ARGS)] ? $::env(SPARE_PLAN_ARGS) : {}}]
 exec python3 [file dirname [info script]]/spare_plan.py --sites $work/sites.txt --plan $work/plan.txt \
-  --report $work/clusters.txt {*}$avoid >@ stdout 2>@ stderr
+  --report $work/clusters.txt {*}$avoid {*}$cover >@ stdout 2>@ stderr
 
 # the clusters
 set plan [open $work/plan.txt]
@@ -106,7 +120,7 @@ while {[gets $plan line] >= 0} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setOrient $orient
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus [expr {$stage eq "routed" ? "PLACED" : "FIRM"}]
   lappend spares $inst
 }
 close $plan
@@ -131,7 +145,11 @@ foreach inst $spares {
 add_global_connection -net VDD -inst_pattern {spare_.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {spare_.*} -pin_pattern {^VSS$} -ground
 global_connect
-check_placement
+# after global placement the other cells are not legal yet, and the plan keeps the clusters off the taps
+# and off each other
+if {$stage eq "routed"} {
+  check_placement
+}
 
 # no start cell moved, resized or removed, and none of the kept cells touched
 set end [cell_states]

@@ -13,6 +13,8 @@ parser.add_argument("--span", type=float, default=10.0)
 parser.add_argument("--halo", type=float, default=1.0)
 parser.add_argument("--avoid", help="boxes in DEF units that an earlier route could not reach, one a line")
 parser.add_argument("--keep", help="clusters of an earlier plan whose tie nets routed, kept where they are")
+parser.add_argument("--mouths", nargs="*", default=[],
+                    help="units whose registers in a pin channel of the macro row get a cluster at that channel's mouth")
 args = parser.parse_args()
 
 
@@ -262,10 +264,81 @@ def cover():
 
 
 
+# A cluster does not fit a channel's free rows, so each channel that holds registers of the named units
+# gets one at its mouth, in the first free row beyond the macros' halo, south or north as those registers
+# sit: at the south mouth for the registers in the channel's south half and at the north mouth for those
+# in its north half, centred on their mean x.
+def mouths():
+    bottom = min(m[1] for m in macros)
+    top = max(m[3] for m in macros)
+    middle_y = (bottom + top) / 2
+    ordered = sorted(macros)
+    gap = min((b[0] - a[2] for a, b in zip(ordered, ordered[1:])), default=0)
+    for macro in ordered:
+        channel = (macro[0] - gap, macro[0])
+        inside = [i for i, r in enumerate(registers) if r[0] in args.mouths
+                  and channel[0] <= points[i, 0] <= channel[1] and bottom - halo <= points[i, 1] <= top + halo]
+        for south in (True, False):
+            mine = [i for i in inside if (points[i, 1] < middle_y) == south]
+            if not mine:
+                continue
+            if south:
+                row = max(y for y in row_ys if y + row_height <= bottom - halo)
+            else:
+                row = min(y for y in row_ys if y >= top + halo)
+            wanted = points[mine, 0].mean()
+            best = None
+            first = max(0, int((wanted - window * step - free[row][1]) // step))
+            for start in range(first, min(free[row][4] - 1, first + 2 * window)):
+                placed = pack([row], start, window)
+                if placed is None:
+                    continue
+                offset = abs(centre_of(placed)[0] - wanted)
+                if best is None or offset < best[0]:
+                    best = (offset, start, placed)
+            if best is None:
+                fail("no free window at the %s mouth of the channel at x %.2f um" % ("south" if south else "north", channel[0] / dbu))
+            candidates.append(([row], best[1], best[2], centre_of(best[2])))
+            index = len(candidates) - 1
+            centres_list.append(centre_of(best[2]))
+            chosen.append(index)
+            at_mouth.add(index)
+            claim(best[2])
+            centre = centre_of(best[2])
+            far = max(abs(points[i, 0] - centre[0]) + abs(points[i, 1] - centre[1]) for i in mine)
+            print("spare plan: %s mouth of the channel at x %.2f to %.2f um: %d registers, cluster centre (%.2f, %.2f) um, farthest %.2f um"
+                  % ("south" if south else "north", channel[0] / dbu, channel[1] / dbu, len(mine), centre[0] / dbu, centre[1] / dbu, far / dbu))
+
+
+centres_list = []
+at_mouth = set()
+if args.mouths:
+    mouths()
+    if centres_list:
+        centres = numpy.vstack([centres, numpy.array(centres_list)])
+        centre_rotated = numpy.stack([centres[:, 0] + centres[:, 1], centres[:, 0] - centres[:, 1]], axis=1)
+        alive = numpy.append(alive, numpy.zeros(len(centres_list), dtype=bool))
+        for index in chosen[-len(centres_list):]:
+            uncovered &= ~covers(index)
+            nearest_window = numpy.minimum(nearest_window, numpy.abs(points[:, 0] - centres[index, 0])
+                                           + numpy.abs(points[:, 1] - centres[index, 1]))
+        # windows that share a site with a mouth cluster are packed again
+        for other in range(len(candidates) - len(centres_list)):
+            if alive[other]:
+                again = pack(candidates[other][0], candidates[other][1], window)
+                if again is None:
+                    alive[other] = False
+                else:
+                    candidates[other] = candidates[other][:2] + (again, centre_of(again))
+                    centres[other] = centre_of(again)
+                    centre_rotated[other] = (centres[other, 0] + centres[other, 1], centres[other, 0] - centres[other, 1])
+
 cover()
 
 # clusters that add no register of their own are dropped, the last chosen first
 for index in list(reversed(chosen)):
+    if index in at_mouth:
+        continue
     others = [c for c in chosen if c != index]
     covered = numpy.zeros(len(points), dtype=bool)
     for other in others:
