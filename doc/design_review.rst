@@ -427,3 +427,71 @@ fix column gives the disposition as built.
        eco/ alone.
      - Release 1.1's and the grade's final DEFs byte for byte in the release
        run
+
+Findings on the area derivative
+===============================
+
+These four cases were found when the plan of the area derivative
+``rda_compact`` was read against the requirements and the project as
+released in 1.3. The fix column gives the disposition as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The placer's fixed target density of 0.60 lies below the uniform
+       density of the smaller outline's free rows (about 0.59 at 60%), so
+       global placement would stop. With the macro row kept at y 25.9 to
+       59.5 um the north band, which holds the worst setup classes, loses
+       24% of its area against 13% for the south band and would plan at
+       about 68% against 57%.
+     - serious
+     - The target density is the free rows' uniform density (0.5936) plus a
+       margin of 0.06, the cells' growth to the final layout. The first
+       placement measured the bands at 61.9% south and 61.8% north, so the
+       row stays where release 1.0 has it and no unit moves. The north
+       band's classes were timed on that placement and after routing.
+     - The derivative's placement, floorplan check and early sign-off in
+       CI; band densities, the south band's congestion map and the path
+       classes against release 1.0's placement and ``rda_metal`` in the run
+       record
+   * - C2
+     - A 2:1 core of whole rows has 0.1458 n^2 um2. Rounding the row count
+       to the nearest row passes both the locked area and the utilization
+       check only for a 30 um2 window of cell area.
+     - serious
+     - The floorplan script takes the largest 2:1 core at or above the
+       starting utilization, rows rounded down: 340 rows, 16,854.5 um2 at
+       60.21%. The locked goal of 17,000 um2 admits 340 or 341 rows.
+     - The derivative's floorplan check at or above 60.0%, which refuses a
+       floorplan of the next 2:1 core (59.86%), and the ``die_area_um2``
+       goal of its sign-off
+   * - C3
+     - Clusters planned at exactly 20 um after global placement fail on the
+       final DEF when registers move later, and a cluster (about 5.3 um)
+       does not fit a pin channel's free rows (about 4 um).
+     - serious
+     - The cover is planned at 15.0 um, 20 um less a margin of 5.0 um over
+       the largest move of a control register from the spare stage to the
+       final DEF (4.65 um, after the annealing of detailed placement was
+       bounded to 10 rows). Clusters stay out of the channels, and each
+       channel gets one at each mouth that serves its control registers.
+       The check stays at 20 um with no list.
+     - The spare check on the derivative's final DEF and its faulty twins;
+       ``make compact-moves``, which fails when the plan and the move
+       exceed 20 um
+   * - C4
+     - ``make signoff`` builds every layout but revision 3's as a
+       prerequisite, so a failing derivative stage would stop all six
+       sign-offs, the five released ones included.
+     - serious
+     - The derivative is built inside the sign-off recipe, beside the first
+       sign-off runs, and its sign-off is listed last. A failed build marks
+       its sign-off failed and leaves the other five running.
+     - The release run of six configurations from one clean clone

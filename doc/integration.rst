@@ -801,6 +801,61 @@ chain or a macro, or reach the wide data paths (return data, decoders,
 rotators), near which no cluster lies. A change that needs any of these
 needs new cells, and so new masks below M1.
 
+Area derivative rda_compact
+===========================
+
+The area derivative ``rda_compact`` has revision 3's function in a smaller
+outline, 183.6 um by 91.8 um (16,854.5 um2 against 18,790.8 um2), laid out
+anew from revision 3's synthesized netlist (specification, Area
+derivative). Its ports, their edges and their order along each edge are
+release 1.0's, and it runs ``clk`` at 0.937 ns under the limits of ``rda``.
+ID reads 0x52444103, as on ``rda_metal``, because the ID names the function
+revision and not the layout. A chip that needs to tell the two layouts apart
+must do so from its own records, not from the register.
+
+``make handoff-compact`` builds its views into build/handoff-compact with
+the same checks as the releases'. The figures below compare them with
+``rda_metal``'s views, both built in the working folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``rda_compact`` against ``rda_metal``
+   * - LEF abstract
+     - new outline, 183.6 by 91.8 um. The same 1,316 signal pins on the same
+       layers and edges, in the same order. The 650 south pins and the 534
+       north pins keep their x positions, and the 15 west pins their y
+       positions. The 117 east pins stand at 60.64 to 90.59 um, at 0.258 um
+       on average (``rda_metal`` 60.59 to 95.77 um, 0.303 um). Obstructions
+       follow the derivative's own wiring.
+   * - SDC of the five modes
+     - equal but the reference registers of the ``clk`` port budgets, which
+       are registers of the derivative's own tree; every budget value is
+       equal
+   * - timing models
+     - new, from the derivative's layout
+   * - netlists
+     - new, and equal to revision 3's synthesized netlist register for
+       register, as ``rda_metal``'s is
+   * - chain definitions and tables
+     - new, stitched in the derivative's placement order: 16 chains of 782 to
+       783 flops with three lockup latches, as before
+   * - parasitics and GDS
+     - new
+   * - spare cells
+     - 63 clusters (945 cells) placed with the layout, against
+       ``rda_metal``'s 43 (645). Every register of the control units lies
+       within 20 um of a cluster's centre, the pin channels' registers
+       included, and none of the spares is used.
+
+The chip must take every view of the derivative and keep none of
+``rda_metal``'s but the constraints, whose budgets are the same. The
+power grid has the same M9 straps under the same bumps of the (25, 25) um
+alignment, since the outline still holds all eight bumps. A chip that
+places both layouts must keep them apart in its netlist and abstracts, not
+by the ID register.
+
 Limits of what was judged
 =========================
 
@@ -843,3 +898,10 @@ Every figure above comes from one run on one layout.
      - the whole sign-off of ``rda_9600`` with ``--record``; the project's
        own checks, hand-off views and their checks by ``make grade-checks``
        and ``make check-handoff-9600`` on the same layout
+   * - record-compact
+     - the area derivative's layout in the working folder, from the scripts
+       of commit 562d60f, which a clean clone rebuilt byte for byte
+     - the whole sign-off of ``rda_compact`` with ``--record``; the
+       project's own checks, hand-off views and their checks by ``make
+       compact-checks`` and ``make check-handoff-compact`` on the same
+       layout

@@ -1460,3 +1460,163 @@ base and revision 3). M4 and V3 differ only where three rerouted nets
 (``_07247_``, ``_29958_`` and ``eco2__30022_``) lost their old M4 segments.
 The comparison refuses a copy of the base's GDS with one tap cell moved by
 one site (0.054 um), in which 12 base layers differ.
+
+Area derivative
+===============
+
+The block is placed twelve times in the socket, so area saved in the block
+is saved twelve times over. The area derivative ``rda_compact`` has
+revision 3's function (release 1.0's RTL with the patches of revisions 2
+and 3, ID 0x52444103) and its bench, and no RTL change of its own. Its
+layout is built by the whole flow from revision 3's synthesized netlist
+into a smaller 2:1 outline, with spare clusters from the start. It runs
+``clk`` at 0.937 ns under the limits of ``rda``, with the outline goal
+lowered to 17,000 um2. The ports, their edges and their order along each
+edge are release 1.0's.
+
+Outline
+-------
+
+A 2:1 core of whole rows and sites has n rows of 0.27 um and 10n sites of
+0.054 um, 0.1458 n^2 um2. The floorplan script takes the largest such core
+at or above the starting utilization, so it rounds the row count down.
+Release 1.0 keeps its own rule (54%, nearest row), and both run from the
+same script with the utilization and the rounding as settings.
+
+=====================================  =================  =================
+figure                                 release 1.0        derivative
+=====================================  =================  =================
+cells, flops as scan flops             7,333.2 um2        7,339.6 um2
+macros                                 2,809.0 um2        2,809.0 um2
+starting utilization, rule             54%, nearest row   60%, rows down
+rows                                   359                340
+die and core                           193.86 x 96.93 um  183.6 x 91.8 um
+area                                   18,790.8 um2       16,854.5 um2
+utilization at floorplan               53.97%             60.21%
+=====================================  =================  =================
+
+The derivative is 10.3% smaller than release 1.0. At 60% the locked goal of
+17,000 um2 admits 340 or 341 rows, so it holds for cell areas up to about
+7,420 um2. The floorplan check holds the derivative at or above 60.0% and
+refuses the next 2:1 core, one row and ten sites more (59.86%).
+
+Macro row and bands
+-------------------
+
+The macro row keeps release 1.0's place: x 25.0 to 169.0 um with the first
+pin channel, bottom edges at 25.92 um, top edges at 59.52 um. The DFI pins
+of each lane group keep their x positions and pitch under their macro, and
+the 10.26 um of width come off the east strip, which is 14.6 um wide. Only
+the north band is lower, 32.3 um against 37.4 um.
+
+Scaled from release 1.0's band cell areas, the north band would have planned
+at about 68% and the south band at about 57%. The first placement measured
+the bands at 61.8% and 61.9%, because global placement spread the return
+logic over both bands (table). Lowering the row would only have moved cells
+into the south band, whose edge carries the 650 DFI pins and is the
+block's congestion risk, so the row stays and no unit is moved. The free
+area of each band is its area outside the keep-out, macros and channels.
+
+=====================  ===========  ===========  ===========  ===========  ===========
+band                   free area,   free area,   cells at     cells at     final,
+                       release 1.0  derivative   placement,   placement,   derivative
+                                                 release 1.0  derivative
+=====================  ===========  ===========  ===========  ===========  ===========
+south (y < 59.54 um)   6,080 um2    5,469 um2    52.9%        61.9%        64.5%
+channels (10)          2,029 um2    2,029 um2    37.6%        41.9%        44.6%
+north                  7,248 um2    5,922 um2    52.9%        61.8%        63.1%
+=====================  ===========  ===========  ===========  ===========  ===========
+
+The final column counts the cells before the fill. The density budget of
+each band is 66% of its free area at the last stage before the fill, the
+placer's target density (below) plus one point, and 50% for the channels.
+The south band's budget also holds its global-route congestion at
+placement: the 99th percentile of its gcells at most 80% used and none over
+100%. The first placement measured 73.5% and none, against 73.0% and none
+on release 1.0's placement.
+
+Placement density
+-----------------
+
+The placer's target density is derived from the free rows. The rows hold
+12,484.1 um2 after the keep-out and the macros with their halos, the taps
+take 119.5 um2, and the 7,339.6 um2 of cells give a uniform density of
+0.5936. The target is that plus a margin of 0.06, 0.6536. The margin is the
+growth of the cells from global placement to the final layout (port
+buffers, repair, clock trees, hold cells and spares), which release 1.0
+measured at 9.9% and the derivative at 9.7%, so the final cells just fill
+the target. Release 1.0's fixed 0.60 would lie below the derivative's
+uniform density of the free rows.
+
+Detailed placement is followed by an annealing step that improves wire
+length. In the derivative no cell may move farther than 10 rows (2.7 um)
+in it. Unbounded, it let control registers move up to 8.88 um from the spare
+stage to the final DEF, against 4.65 um bounded, for the same 4.8% of wire
+length.
+
+Pins on the short edges
+-----------------------
+
+The 117 pins of the register port, the TAP and the test ports stand on the
+east edge from 1 um above the macro row's top edge to 1 um below the die's
+top edge, 60.52 to 90.80 um, in release 1.0's order. They stand 0.258 um
+apart on average against 0.303 um in release 1.0, and a pin that would lie
+on a rail's track steps two tracks aside, so the closest two are one M4
+track (0.048 um) apart. The 15 command pins stay on the west edge at 30.40
+to 44.41 um above the keep-out. The first markers of the detailed route
+were read for M4 at that edge (run record Area derivative rda_compact).
+
+Power grid
+----------
+
+The grid is built by the same script and its straps count from the core's
+origin, so the M9 straps stand where release 1.0 has them, VDD at x = 4.2 +
+6.4n and VSS at x = 1.0 + 6.4n up to 180.2 um. The bumps of the (25, 25) um
+alignment on the 50 um pitch fall at x = 25, 75, 125 and 175 um and y = 25
+and 75 um. Each one's 16 um square lies inside the die (the last ends at
+183.0 um and 83.0 um), so the sign-off's feed points are release 1.0's: every
+2 um along each M9 strap under a bump, 72 points for VDD and 64 for VSS.
+The MBIST drop check derives its bumps from the die and finds the same
+eight.
+
+Hold repair
+-----------
+
+Release 1.0 carries hold cells on ends that already met the 5 ps margin,
+padded by the global-route session's repair (run record Hold cells on the
+aligners' data pins). In the derivative every hold repair fixes the ends
+that miss the margin and pads none that meets it. The repair on the routed
+layout keeps the 5 ps margin of the earlier stages, where the releases
+use 2 ps. Hold at FF stays at or above 0 in every mode.
+
+Spare cells
+-----------
+
+The derivative carries the cluster mix of the spare cell base, with its own
+tie cells, names and ``dont_touch``, and the same distance rule: every
+register of the eleven control units within 20 um of a cluster's centre on
+the final DEF, with no list of exceptions. The clusters are placed after
+global placement and fixed before the scan stitch and detailed placement,
+which legalizes the other cells around them.
+
+Registers move after the spare stage, in legalization, the clock tree
+stage and repair, so the cover is planned at 20 um less the largest move
+of a control register from the spare stage to the final DEF. That move was
+4.65 um in the first run with the bounded annealing (4.74 um in a run with
+a plan of 15.3 um), so the margin is 5.0 um and the cover is planned at
+15.0 um.
+
+A cluster (about 5.3 um of one row) does not fit a pin channel's free rows
+(about 4 um), and no cluster is placed in a channel. Each channel that
+holds control registers gets a cluster at each mouth that serves them, in
+the first free row beyond the macros' halo (y 24.57 um south, 60.75 um
+north), centred on the mean x of the registers in that half. Every one of
+the ten channels holds control registers in both halves, so there are 20
+mouth clusters. Registers near the middle of a channel lie about 18 um from
+either mouth, beyond the planned reach, and the final DEF must still hold
+them within 20 um.
+
+The derivative's sign-off keeps the ports and the pin order against
+release 1.0's final DEF and has no goal on cells added, moved or rerouted.
+It proves the final netlist equal to revision 3's synthesized netlist. The
+figures are in the run record Area derivative rda_compact.

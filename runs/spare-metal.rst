@@ -168,3 +168,83 @@ What failed or went unchecked
   ran in run release-1.3c (above).
 - The floorplan check runs on the base's placement before fill (``make spare-floorplan``); on revision
   3, whose cells and places are the base's (frozen ``base_layers``), it was not run again.
+
+Check-mode timing against the sign-off
+--------------------------------------
+
+The ECO stage in check mode (``make metal-check``) reports +94.0 ps of setup on revision 3, and the
+sign-off of run release-1.3c reports +108.9 ps on the same layout (``1_metal.def`` and ``final.def`` are
+both ``bfc9b75d...``). Both figures were repeated on that DEF in sessions outside make, and each
+difference between the two setups was then timed alone. From ``logs/2_check.log`` and the sign-off's
+``timing/func/SS/setup.rpt``::
+
+    eco func: worst setup at SS +94.0 ps at u_sub0.u_buffer.g_macro[2].u_sram.u_macro/wdata_in[55]
+    eco capture: worst setup at SS +94.0 ps at u_sub0.u_buffer.g_macro[2].u_sram.u_macro/wdata_in[55]
+    Startpoint: ret1_ready (input port clocked by clk)
+    Endpoint: u_sub1.u_queue.g_entry[3].u_gate.u_icg
+                                            0.1089   slack (MET)
+
+=============  ==============================================  ==============================================
+               ECO stage in check mode                         sign-off
+=============  ==============================================  ==============================================
+run            ``make metal-check`` (flow/eco.tcl with         run release-1.3c (``signoff run
+               ``ECO_CHECK=1``)                                signoff/rda_metal.toml``)
+parasitics     the flow's own extraction with the kit's        OpenRCX in openroad with the same rules file,
+               ``rcx_patterns.rules``, written to a SPEF and   its first model and the kit's via resistances,
+               read back                                       one SPEF for every corner
+corners        SS and FF in one session                        SS, FF and TT, one session each
+derate         5% early and late, 10% on the macros, OCV       the same
+clocks         propagated                                      propagated
+constraints    flow/rda_flow.sdc (test mode, scan enable and   one SDC per mode (func, shift, capture, mbist
+               BIST select free), shift and capture            and tap)
+worst at SS    +94.0 ps, ``u_mbist.g_stage[0].bist_bg_q[1]``   +108.9 ps, ``ret1_ready`` to the enable of
+               to ``wdata_in[55]`` of                          ``u_sub1.u_queue.g_entry[3].u_gate.u_icg``,
+               ``u_sub0.u_buffer.g_macro[2]``, in func and     in func, capture, mbist and tap
+               capture
+other's worst  +107.3 ps on the sign-off's worst path          +114.7 ps on the check's worst path, in
+                                                               capture, mbist and tap
+=============  ==============================================  ==============================================
+
+The derates and the clock propagation are the same in both, so on one SPEF the BIST register's launch
+clock reads 292.2 ps in each. The sign-off's own copy of the sequential Liberty drops a condition on
+the clock gate's arc, and on one SPEF the gate's setup time reads 48.15 ps in both. The constraints
+move no figure either. The check's worst path, a BIST background register into a macro's write data, is
+timed by the sign-off too, in capture, mbist and tap. The check's union constraints only add it to the
+func session, and its capture session, which reads the sign-off's own constraints/rda_capture.sdc,
+finds the same +94.0 ps. With constraints/rda_func.sdc in place of the union, the check's func session
+gives +95.8 ps (``u_sub1.u_queue.head_tag_q[7]``), and in openroad on the sign-off's SPEF both SDC
+files give +108.9 ps.
+
+The gap comes from the timer and the parasitics. Worst setup at SS of sessions on the same DEF, the
+second and third each changing one thing from the row above:
+
+=======================================================  ========  ====================================
+session                                                  worst     path
+=======================================================  ========  ====================================
+ECO stage in check mode                                  +93.97    BIST write data
+the same, with inputs of one gate timed one at a time    +100.06   BIST write data
+the same, reading the sign-off's SS SPEF                 +109.16   ``ret1_ready`` to the clock gate
+sign-off (openroad, one corner per session)              +108.93   ``ret1_ready`` to the clock gate
+=======================================================  ========  ====================================
+
+The flow's timer counts two inputs of a gate on one net as switching together, which the sign-off's
+timer does not. On the BIST write path ``_43078_`` (AO32x1) has A2 and A3 on ``_14380_``, and this alone
+adds 5.3 ps, 6.1 ps over the whole path. Timed in openroad, the check's own SPEF gives the same
++100.1 ps.
+
+The parasitics count most. Over the 49,435 nets in both SPEF files the flow's extraction gives 54.4 pF,
+11% more than the sign-off's 48.9 pF, with less of it as coupling, and 1.9% less resistance. On the BIST
+path this costs 14.6 ps (10.5 ps of data, 2.4 ps later launch, 1.7 ps earlier capture), so with the
+sign-off's SPEF that path reads +114.7 ps and the port path into the return queue clock gate becomes the
+worst, at +109.2 ps against +107.3 ps on the flow's SPEF. The last 0.2 ps is the port budget's reference
+register. ``at_mean_arrival`` searches with other commands in the flow's tool than in openroad, and on
+the sign-off's SPEF it picks ``u_sub1.u_queue.g_entry[2].entry_q[189]`` (294.5 ps at SS) there and
+``u_sub0.u_release.g_entry[42].rank_q[1]`` (294.7 ps) in the sign-off. Of the 14.96 ps, 9.10 ps are
+thus parasitics, 6.09 ps the timer's joint inputs and -0.23 ps the reference register. On each of the
+check's twenty worst endpoints at SS the check reads less slack than the sign-off.
+
+The sign-off's extraction itself was not repeated, and its SS SPEF of run release-1.3c was read as
+written. The cause of the 11% higher capacitance inside the flow's extraction, which reads the same
+rules file, was not traced. The FF setup (+280.6 ps against +281.6 ps on the same clock gate path) and
+the shift figures (+722.8 ps at ``tdo_en`` against +741.3 ps) also differ and were not broken down. The
+sessions behind the second table are not make targets.
