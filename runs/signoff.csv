@@ -33,6 +33,23 @@ rda_9600,setup_slack_ns,0.028554
 rda_9600,synth_cells,40177
 rda_9600,timed_endpoints,132603
 rda_9600,wire_length_um,315870
+rda_compact,bench_channel_gbps,68.29
+rda_compact,bench_idle_latency_cycles,7
+rda_compact,bench_return_bubbles,0
+rda_compact,cell_area_um2,8050.67
+rda_compact,core_area_um2,16854.5
+rda_compact,die_area_um2,16854.5
+rda_compact,die_aspect,2
+rda_compact,excepted_endpoints,743
+rda_compact,exceptions,27
+rda_compact,hold_slack_ns,0.00281
+rda_compact,max_delays_ns,0.937
+rda_compact,period_ns,0.937
+rda_compact,power_mw,77.8056
+rda_compact,setup_slack_ns,0.115277
+rda_compact,synth_cells,40191
+rda_compact,timed_endpoints,132603
+rda_compact,wire_length_um,309237
 rda_eco,bench_channel_gbps,68.29
 rda_eco,bench_idle_latency_cycles,7
 rda_eco,bench_return_bubbles,0
