@@ -7,6 +7,34 @@ figures with runs/signoff.csv, whose rows come from a separate run with ``--reco
 the README gives for a configuration are those of its run of record, on the same final DEF that the
 release run rebuilt byte for byte.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit c8c3da6. It adds the area derivative ``rda_compact`` beside releases 1.0 to 1.3:
+revision 3's function laid out anew by the whole flow in an outline of 183.6 um by 91.8 um, 10.3% less
+than release 1.0's, at 60.21% starting utilization, with ``clk`` at 0.937 ns under its own limits
+(specification, Area derivative). From this release ``make signoff`` builds the six layouts, revision 3
+and the derivative inside its recipe, and signs off the six configurations, at most three runs at once.
+
+Run release-1.4 released it, ending with exit 0 after 14,975 s, with all six final DEFs equal to
+those of the working folder and every project check of the six layouts passing with its faulty twin
+refused (run record Release 1.4).
+
+===============  ========================  ==================================================
+configuration    verdict of release-1.4    lock, frozen, goals and record items
+===============  ========================  ==================================================
+``rda``          SIGNOFF PASS, 29 passed   lock 3 of 3, goals 5 of 5, record 19 of 19
+``rda_eco``      SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 7 of 7, goals 9 of 9, record 19 of 19
+``rda_9600``     SIGNOFF PASS, 30 passed   lock 3 of 3, frozen 4 of 4, goals 5 of 5, record 19 of 19
+``rda_spare``    SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 6 of 6, goals 9 of 9, record 19 of 19
+``rda_metal``    SIGNOFF PASS, 30 passed   lock 2 of 2, frozen 14 of 14, goals 10 of 10, record 19 of 19
+``rda_compact``  SIGNOFF PASS, 30 passed   lock 3 of 3, frozen 2 of 2, goals 5 of 5, record 19 of 19
+===============  ========================  ==================================================
+
+The derivative's figures are from run record-compact, a sign-off with ``--record`` in the working folder
+on the layout that the scripts of commit 562d60f build, and from its own checks on that layout (run
+record Area derivative rda_compact).
+
 Release 1.3
 -----------
 

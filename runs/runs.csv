@@ -31,3 +31,4 @@ metal-netlist-bench,2026-12-25,547fef4,netlist bench,,,,,,,47835,revision 3's be
 release-1.3c,2026-12-25,4d62101,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,release 1.3: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 14558 s with at most three runs at once; five final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 rda_spare 30 rda_metal 30 with record 19/19 each; every own check hand-off check LEF comparison mask list equivalence BIST netlist run and revision 3 netlist bench passes with its faulty twin refused
 compact-place,2026-12-26,562d60f,placement,85.8,0,,0,,16854.5,44561,area derivative's first placement in the working folder: 183.6 x 91.8 um at 60.21%; target density 0.6536 from the free rows' 0.5936; bands 61.9/41.9/61.8% (south/channels/north); south band congestion 99th percentile 73.5% with no gcell over 100%; worst class the release head into its count on estimated wires with ideal clocks; area is the die's
 record-compact,2026-12-26,562d60f,whole sign-off,115.3,0,2.8,0,0,16854.5,46870,area derivative rda_compact in the working folder with --record: SIGNOFF PASS 29 passed; 63 spare clusters (945 cells) with every control register within 19.04 um; 1571 hold cells against release 1.0's 3129; 77.81 mW; IR VDD 1.87% VSS 1.96%; a clean clone of 562d60f rebuilt its final DEF and the five released ones byte for byte
+release-1.4,2026-12-26,c8c3da6,whole sign-off,115.3,0,2.8,0,0,16854.5,46870,release 1.4: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 14975 s with at most three runs at once; six final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 rda_spare 30 rda_metal 30 rda_compact 30 with record 19/19 each; every own check hand-off check equivalence BIST netlist run and netlist bench of the six passes with its faulty twin refused; slack area and cells are the derivative's
