@@ -1,6 +1,8 @@
 # layout to detailed placement
 
 FLOW_BUILD ?= $(BUILD)/flow
+# the release's own layout, which the speed grade and the derivative's reports start from or compare with
+RELEASE_FLOW := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/rda.v
 FLOW_SDC ?= constraints/rda_func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -11,8 +13,9 @@ PICTURE_WIDTH ?= 800
 export PLATFORM_DIR
 
 # A configuration built from the same scripts with other settings (the area derivative) gives them here as
-# the environment of every session, and names further inputs of every stage; both are empty for release 1.0.
-FLOW_ENV ?=
+# the environment of every session, and names further inputs of every stage. The release's outline is
+# frozen at 359 rows (193.86 um by 96.93 um).
+FLOW_ENV ?= FLOORPLAN_ROWS=359
 FLOW_EXTRA_INPUTS ?=
 # settings of the sessions from the clock tree on, once the port buffers stand
 LATE_ENV ?=
@@ -139,7 +142,8 @@ $(FLOW_BUILD)/5_place.png: $(FLOW_BUILD)/picture.sha
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/picture.tcl && \
 	  convert $(FLOW_BUILD)/5_place_full.png -resize $(PICTURE_WIDTH)x -colors 32 $@)
 
-CHECK_FLOORPLAN_ARGS ?=
+# the frozen outline holds 54% of the first revision's cells, and the revision's cells fill it to more
+CHECK_FLOORPLAN_ARGS ?= --utilization 54 --minimum
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --floorplan $(FLOW_BUILD)/2_swap.def --lef $(FLOW_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
 check-floorplan: $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/2_swap.def check-floorplan-cases

@@ -1,11 +1,11 @@
-# speed grade rda_9600: clk at 1.2 GHz, a timing ECO of revision 2's routed layout
+# speed grade rda_9600: clk at 1.2 GHz, a timing ECO of the release's routed layout
 
 GRADE_DIR ?= $(BUILD)/grade
 GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_CONFIG := signoff/rda_9600.toml
 GRADE_CONSTRAINTS := constraints/rda_9600
 GRADE_FLOW_SDC := flow/rda_9600_flow.sdc
-GRADE_START := $(ECO_FLOW)/final.def
+GRADE_START := $(RELEASE_FLOW)/final.def
 GRADE_SETUP_MARGIN ?= 25
 GRADE_PERIOD := 0.833
 
@@ -26,7 +26,7 @@ $(GRADE_SEQ): $(GRADE_PLATFORM)/lib/NLDM/%: $(PLATFORM_DIR)/lib/NLDM/% tools/che
 .PHONY: grade-platform
 grade-platform: $(GRADE_SEQ)
 
-GRADE_LAYPNR = PLATFORM_DIR=$(GRADE_PLATFORM) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda NETLIST=$(ECO_SYNTH)/rda.v CORNERS="SS FF" \
+GRADE_LAYPNR = PLATFORM_DIR=$(GRADE_PLATFORM) CLOCK_TREE_BUILT=1 DESIGN_NAME=rda NETLIST=$(SYNTH_DIR)/rda.v CORNERS="SS FF" \
   $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # grade_stage: stamp, log, commands
@@ -42,7 +42,7 @@ endef
 
 .PHONY: grade-vt grade-eco grade-layout grade-gds grade-picture grade-classes grade-bench grade-checks
 
-# threshold swaps in place on revision 2's routed layout, up to the setup margin at the slow corner
+# threshold swaps in place on the release's routed layout, up to the setup margin at the slow corner
 grade-vt: $(GRADE_FLOW)/1_vt.def
 $(GRADE_FLOW)/1_vt.sha: $(GRADE_START) $(GRADE_SEQ) FORCE
 	$(call stamp,$(FLOW_COMMON) $(GRADE_FLOW_SDC) $(wildcard $(GRADE_CONSTRAINTS)/*) $(GRADE_SEQ) flow/vt_swap.tcl $(GRADE_START),$(FLOW_TOOL) margin $(GRADE_SETUP_MARGIN))
@@ -86,7 +86,7 @@ $(GRADE_FLOW)/final.gds: $(GRADE_FLOW)/gds.sha
 grade-picture: $(GRADE_FLOW)/final.gds
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW) -o $(GRADE_FLOW)/final.def route-picture
 
-# worst setup path of each path class in every mode at both corners, on revision 2's layout and on the
+# worst setup path of each path class in every mode at both corners, on the release's layout and on the
 # grade's, with the clock gates as sign-off reads them
 GRADE_CLASSES := $(GRADE_DIR)/classes
 GRADE_CLASS_MODES := func capture mbist tap
@@ -96,18 +96,18 @@ classes_session = MODE=$(3) CORNER=$(4) IN_DEF=$(2) SDC_FILE=$(GRADE_CONSTRAINTS
   flow/report_classes.tcl > $(GRADE_CLASSES)/$(1)_$(3)_$(4).log 2>&1
 grade-classes: $(GRADE_FLOW)/final.def $(GRADE_SEQ)
 	@mkdir -p $(GRADE_CLASSES)
-	@for layout in revision2:$(GRADE_START) grade:$(GRADE_FLOW)/final.def; do \
+	@for layout in release:$(GRADE_START) grade:$(GRADE_FLOW)/final.def; do \
 	  name=$${layout%%:*}; def=$${layout#*:}; \
 	  IN_DEF=$$def OUT_SPEF=$(GRADE_CLASSES)/$$name.spef openroad -no_splash -threads $(THREADS) -exit flow/extract_final.tcl \
 	    > $(GRADE_CLASSES)/$$name.extract.log 2>&1 || { echo "FAIL grade-classes: extraction of $$def"; exit 1; }; \
 	  for corner in SS FF; do for mode in $(GRADE_CLASS_MODES); do echo "$$name $$def $$mode $$corner"; done; done; \
 	done | xargs -P 4 -L 1 sh -c '$(call classes_session,$$0,$$1,$$2,$$3) || { echo "FAIL grade-classes: $$0 $$2 $$3"; exit 1; }'
-	@cat $(GRADE_CLASSES)/revision2_*.txt > $(GRADE_CLASSES)/revision2.txt
+	@cat $(GRADE_CLASSES)/release_*.txt > $(GRADE_CLASSES)/release.txt
 	@cat $(GRADE_CLASSES)/grade_*.txt > $(GRADE_CLASSES)/grade.txt
-	@grep -h "worst_clk\|worst_hold" $(GRADE_CLASSES)/revision2.txt $(GRADE_CLASSES)/grade.txt
+	@grep -h "worst_clk\|worst_hold" $(GRADE_CLASSES)/release.txt $(GRADE_CLASSES)/grade.txt
 
-# the grade's bench: revision 2's RTL and bench at 0.833 ns
-grade-bench: eco-source
+# the grade's bench: the RTL and bench of the release at 0.833 ns
+grade-bench: bench-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff-grade-bench
 
 # the grade's constraints held to its limits in every mode and corner, on the release's global placement
@@ -126,14 +126,14 @@ grade-checks: $(GRADE_FLOW)/final.def
 	$(MAKE) --no-print-directory $(GRADE_CHECKS) bist-netlist || status=1; \
 	exit $$status
 
-# The grade's netlist against revision 2's, registers paired by name: threshold swaps change no logic, so
+# The grade's netlist against the release's, registers paired by name: threshold swaps change no logic, so
 # no point may differ. A copy with two inputs of one gate swapped must be refused (exit 10).
 .PHONY: grade-equiv grade-equiv-bad
-grade-equiv grade-equiv-bad: ECO_RELEASE_NETLIST = $(ECO_FLOW)/final.v
+grade-equiv grade-equiv-bad: ECO_RELEASE_NETLIST = $(RELEASE_FLOW)/final.v
 grade-equiv: $(GRADE_FLOW)/final.v
 	@$(ECO_EQUIV_JOB) --candidate $< --work $(GRADE_DIR)/equiv
 	$(call eco_eqcheck,$(GRADE_DIR)/equiv,--equivalent,0)
-	@echo "grade-equiv: the grade's netlist equals revision 2's"
+	@echo "grade-equiv: the grade's netlist equals the release's"
 
 grade-equiv-bad: $(GRADE_FLOW)/final.v
 	@$(ECO_EQUIV_JOB) --candidate $< --work $(GRADE_DIR)/equiv-bad --swap-pins AO21x1_ASAP7_75t_L:A1:B
