@@ -18,6 +18,7 @@ module rda_arrival_tracker #(
   output logic [5:0]  ann_slot,
   output logic [5:0]  ann_index,
   output logic        ann_busy,
+  output logic [3:0][2:0] late_count,
   output logic        empty
 );
 
@@ -41,6 +42,8 @@ module rda_arrival_tracker #(
   logic [DEPTH-1:0] pick;
   logic [DEPTH-1:0] load;
   logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] notice_q;
+  logic [3:0][2:0]  notice_count;
 
   logic [7:0]       entry_search [DEPTH];
   logic [1:0]       entry_phase [DEPTH];
@@ -157,6 +160,50 @@ module rda_arrival_tracker #(
     end else begin
       valid_q <= (valid_q & ~pick) | load;
       pick_q <= pick;
+    end
+  end
+
+  // An entry that misses its critical pick is announced too late for the aligner, so
+  // the entries of one start cycle that miss it are counted by phase and sent ahead,
+  // in time for the check of every burst that they touch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      notice_q <= '0;
+    end else begin
+      notice_q <= critical & ~critical_pick;
+    end
+  end
+
+  for (genvar v = 0; v < 4; v++) begin : g_notice
+    logic [63:0] member;
+    logic [2:0]  quad [16];
+    logic [4:0]  group [4];
+    logic [6:0]  total;
+
+    always_comb begin
+      member = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        member[i] = notice_q[i] & (entry_phase[i] == 2'(v));
+      end
+    end
+
+    for (genvar k = 0; k < 16; k++) begin : g_quad
+      assign quad[k] = 3'(member[4*k]) + 3'(member[4*k+1]) + 3'(member[4*k+2]) + 3'(member[4*k+3]);
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_group
+      assign group[k] = 5'(quad[4*k]) + 5'(quad[4*k+1]) + 5'(quad[4*k+2]) + 5'(quad[4*k+3]);
+    end
+
+    assign total = 7'(group[0]) + 7'(group[1]) + 7'(group[2]) + 7'(group[3]);
+    assign notice_count[v] = (total > 7'd7) ? 3'd7 : total[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_count <= '0;
+    end else begin
+      late_count <= notice_count;
     end
   end
 

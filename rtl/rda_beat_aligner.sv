@@ -12,6 +12,7 @@ module rda_beat_aligner (
   input  logic [5:0]      ann_slot,
   input  logic [5:0]      ann_index,
   input  logic            ann_busy,
+  input  logic [3:0][2:0] late_count,
 
   output logic [4:0]      wen,
   output logic [4:0][6:0] waddr,
@@ -32,25 +33,16 @@ module rda_beat_aligner (
   // rotated in the current cycle from the window of the last two DFI cycles
   localparam int CELLS = 4;
 
-  // cover map: phase q is phase q%4 of cycle now-HISTORY+q/4. Unexpected phases and
-  // overlaps are counted HISTORY cycles back (q 0..3), so that a burst announced up to
-  // HISTORY cycles late behind a pile of overlapping ones is still counted.
+  // cover map: phase q is phase q%4 of cycle now-HISTORY+q/4, and unexpected phases and
+  // overlaps are counted HISTORY cycles back (q 0..3). The late counts name bursts that
+  // start in the next cycle, at q NOTICE_LOW and up.
   localparam int HISTORY = 4;
   localparam int MAP_LOW = 0;
   localparam int MAP_HIGH = 4 * HISTORY + 14;
   localparam int START_LOW = 0;
   localparam int START_HIGH = 4 * HISTORY + 7;
   localparam int WINDOW_LOW = 4 * HISTORY - 5;
-
-  function automatic int count_width(input int most);
-    if (most <= 1) begin
-      return 1;
-    end
-    if (most <= 3) begin
-      return 2;
-    end
-    return 3;
-  endfunction
+  localparam int NOTICE_LOW = 4 * HISTORY;
 
   logic [319:0]      in_data_q;
   logic [3:0]        in_valid_q;
@@ -81,6 +73,9 @@ module rda_beat_aligner (
   logic [2:0]        cover_shifted [MAP_LOW:MAP_HIGH];
   logic [2:0]        cover_next [MAP_LOW:MAP_HIGH];
   logic [MAP_HIGH:MAP_LOW] hit;
+  logic              mark;
+  logic [5:0]        cover_sum [MAP_LOW:MAP_HIGH];
+  logic [3:0]        start_sum [START_LOW:START_HIGH];
   logic [2:0]        start_q [START_LOW:START_HIGH];
   logic [2:0]        start_next [START_LOW:START_HIGH];
   logic [1:0]        overlaps;
@@ -329,8 +324,12 @@ module rda_beat_aligner (
     end
   end
 
-  // cover map: every due burst, placed or not, marks its eight phases and its start
+  // Cover map: every due burst, placed or not, marks its eight phases and its start,
+  // saturating at 7. A burst announced in time marks them at its announcement, and a
+  // late one through the late counts in the cycle before its start, never at its
+  // announcement.
   assign start = 7'sd4 * 7'(offset) + 7'(4 * HISTORY - 4) + 7'(ann_phase);
+  assign mark = ann_valid & ~late;
 
   always_comb begin
     for (int q = MAP_LOW; q <= MAP_HIGH; q++) begin
@@ -339,30 +338,39 @@ module rda_beat_aligner (
       end else begin
         cover_shifted[q] = 3'd0;
       end
-      hit[q] = ann_valid & (7'(q) - start >= 7'sd0) & (7'(q) - start <= 7'sd7);
-      if (hit[q] & (cover_shifted[q] != 3'd7)) begin
-        cover_next[q] = cover_shifted[q] + 3'd1;
-      end else begin
-        cover_next[q] = cover_shifted[q];
+      hit[q] = mark & (7'(q) - start >= 7'sd0) & (7'(q) - start <= 7'sd7);
+      cover_sum[q] = 6'(cover_shifted[q]) + 6'(hit[q]);
+      for (int v = 0; v < 4; v++) begin
+        if ((q >= NOTICE_LOW + v) && (q <= NOTICE_LOW + v + 7)) begin
+          cover_sum[q] = cover_sum[q] + 6'(late_count[v]);
+        end
       end
+      cover_next[q] = (cover_sum[q] > 6'd7) ? 3'd7 : cover_sum[q][2:0];
     end
   end
 
   always_comb begin
     for (int q = START_LOW; q <= START_HIGH; q++) begin
-      start_next[q] = 3'd0;
+      start_sum[q] = 4'd0;
       if (q + 4 <= START_HIGH) begin
-        start_next[q] = start_q[q+4];
+        start_sum[q] = 4'(start_q[q+4]);
       end
-      if (ann_valid & (7'(q) == start) & (start_next[q] != 3'd7)) begin
-        start_next[q] = start_next[q] + 3'd1;
+      if (mark & (7'(q) == start)) begin
+        start_sum[q] = start_sum[q] + 4'd1;
       end
+      for (int v = 0; v < 4; v++) begin
+        if (q == NOTICE_LOW + v) begin
+          start_sum[q] = start_sum[q] + 4'(late_count[v]);
+        end
+      end
+      start_next[q] = (start_sum[q] > 4'd7) ? 3'd7 : start_sum[q][2:0];
     end
   end
 
-  // a phase far ahead has been reachable by few announcements, so its count is narrower
+  // Only an announcement two cycles ahead reaches the last phases of either map, and
+  // at most one a cycle, so those counts are one bit wide.
   for (genvar q = MAP_LOW; q <= MAP_HIGH; q++) begin : g_cover
-    localparam int WIDTH = count_width((MAP_HIGH - q) / 4 + 1);
+    localparam int WIDTH = (q > NOTICE_LOW + 10) ? 1 : 3;
     logic [WIDTH-1:0] count_q;
 
     always_ff @(posedge clk) begin
@@ -377,7 +385,7 @@ module rda_beat_aligner (
   end
 
   for (genvar q = START_LOW; q <= START_HIGH; q++) begin : g_start
-    localparam int WIDTH = count_width((START_HIGH - q) / 4 + 1);
+    localparam int WIDTH = (q > NOTICE_LOW + 3) ? 1 : 3;
     logic [WIDTH-1:0] count_q;
 
     always_ff @(posedge clk) begin

@@ -32,7 +32,7 @@ module rda_regfile (
   output logic [1:0]       ecc_en
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h52444103;
+  localparam logic [31:0] ID_VALUE = 32'h52444104;
   localparam logic [7:0] LAT_MIN = 8'd24;
   localparam logic [7:0] LAT_RESET = 8'd64;
 

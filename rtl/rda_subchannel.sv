@@ -65,6 +65,7 @@ module rda_subchannel #(
   logic [5:0]       ann_slot;
   logic [5:0]       ann_index;
   logic             ann_busy;
+  logic [3:0][2:0]  late_count;
   logic             tracker_empty;
 
   // aligner to buffer and release
@@ -110,6 +111,7 @@ module rda_subchannel #(
     .ann_slot   (ann_slot),
     .ann_index  (ann_index),
     .ann_busy   (ann_busy),
+    .late_count (late_count),
     .empty      (tracker_empty)
   );
 
@@ -125,6 +127,7 @@ module rda_subchannel #(
     .ann_slot         (ann_slot),
     .ann_index        (ann_index),
     .ann_busy         (ann_busy),
+    .late_count       (late_count),
     .wen              (wen),
     .waddr            (waddr),
     .wdata            (wdata),
