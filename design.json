@@ -57,9 +57,9 @@
   "bench": {
     "top": "rda_tb",
     "files": [
-      "tb/rda_model.sv",
-      "tb/models/ICGx1_ASAP7_75t_L.sv",
-      "tb/rda_tb.sv"
+      "build/bench/src/tb/rda_model.sv",
+      "build/bench/src/tb/models/ICGx1_ASAP7_75t_L.sv",
+      "build/bench/src/tb/rda_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -76,12 +76,13 @@
       "+test=tap",
       "+test=bist_fault +sram_fault=7:20",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=late_overlap"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "tb/rda_model.sv",
+  "model": "build/bench/src/tb/rda_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

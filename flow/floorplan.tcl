@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core rows for the starting utilization in a 2:1 die that the core fills, keep-out included: 54% with
-# the row count rounded to the nearest row (release 1.0, frozen with the RTL), or the largest core at
-# or above the utilization given (rows rounded down, the area derivative)
+# core rows for the starting utilization in a 2:1 die that the core fills, keep-out included: the largest
+# core at or above the utilization given (rows rounded down, the area derivative), or a given row count.
+# The release keeps the 359 rows that 54% of its first revision's cells gave, since its outline is frozen
+# with the RTL.
 set utilization [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : 0.54}]
 set rounding [expr {[info exists ::env(FLOORPLAN_ROWS)] ? $::env(FLOORPLAN_ROWS) : "nearest"}]
 set core_space 0.0
@@ -34,10 +35,14 @@ set target [expr {($cell_area + $macro_area) / $utilization}]
 set a [expr {2.0 * $row_height * $row_height}]
 set b [expr {2.0 * $core_space * $row_height}]
 set exact [expr {(-$b + sqrt($b * $b + 4.0 * $a * $target)) / (2.0 * $a)}]
-switch $rounding {
-  nearest {set rows [expr {round($exact)}]}
-  down {set rows [expr {int(floor($exact))}]}
-  default {error "floorplan: FLOORPLAN_ROWS is $rounding, not nearest or down"}
+if {[string is integer -strict $rounding]} {
+  set rows $rounding
+} else {
+  switch $rounding {
+    nearest {set rows [expr {round($exact)}]}
+    down {set rows [expr {int(floor($exact))}]}
+    default {error "floorplan: FLOORPLAN_ROWS is $rounding, not nearest, down or a row count"}
+  }
 }
 set sites [expr {round((2.0 * $rows * $row_height + 2.0 * $core_space) / $site_width)}]
 set core_width [expr {$sites * $site_width}]

@@ -57,6 +57,29 @@ foreach {side corner} {max SS min FF} {
 # layout changes.
 repair_timing -setup -setup_margin $margin -sequence vt_swap -match_cell_footprint -skip_cell_moves -skip_last_gasp
 
+# The repair takes no clock cell, so a clock gate that drives a pin over the tree's slew limit, or
+# whose own output is over it, takes the faster threshold here.
+with_output_to_variable text {report_check_types -violators -max_slew}
+set over {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t].*VIOLATED} $text] {
+  dict set over $pin 1
+}
+set gates {}
+foreach cell [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_L" *] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set pins [concat $output [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  foreach pin $pins {
+    if {[dict exists $over [get_full_name $pin]]} {
+      dict set gates [get_full_name $cell] [list $cell [get_property $cell ref_name]]
+    }
+  }
+}
+dict for {name gate} $gates {
+  lassign $gate cell master
+  replace_cell $cell [regsub {_L$} $master {_SL}]
+}
+puts "vt swap: [dict size $gates] clock gates over the clock slew limit made faster"
+
 set after [masters]
 set swapped {}
 dict for {name state} $after {

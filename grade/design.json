@@ -1,23 +1,23 @@
 {
   "top": "rda",
   "files": [
-    "build/eco/src/rtl/rda_sync.sv",
-    "build/eco/src/rtl/rda_reset_sync.sv",
-    "build/eco/src/rtl/rda_clock_gate.sv",
-    "build/eco/src/rtl/rda_secded_decoder.sv",
-    "build/eco/src/rtl/rda_sram_2p_128x64.sv",
-    "build/eco/src/rtl/rda_capture_buffer.sv",
-    "build/eco/src/rtl/rda_beat_aligner.sv",
-    "build/eco/src/rtl/rda_arrival_tracker.sv",
-    "build/eco/src/rtl/rda_release.sv",
-    "build/eco/src/rtl/rda_return_queue.sv",
-    "build/eco/src/rtl/rda_subchannel.sv",
-    "build/eco/src/rtl/rda_cmd_intake.sv",
-    "build/eco/src/rtl/rda_reg_port.sv",
-    "build/eco/src/rtl/rda_regfile.sv",
-    "build/eco/src/rtl/rda_mbist.sv",
-    "build/eco/src/rtl/rda_tap.sv",
-    "build/eco/src/rtl/rda.sv"
+    "rtl/rda_sync.sv",
+    "rtl/rda_reset_sync.sv",
+    "rtl/rda_clock_gate.sv",
+    "rtl/rda_secded_decoder.sv",
+    "rtl/rda_sram_2p_128x64.sv",
+    "rtl/rda_capture_buffer.sv",
+    "rtl/rda_beat_aligner.sv",
+    "rtl/rda_arrival_tracker.sv",
+    "rtl/rda_release.sv",
+    "rtl/rda_return_queue.sv",
+    "rtl/rda_subchannel.sv",
+    "rtl/rda_cmd_intake.sv",
+    "rtl/rda_reg_port.sv",
+    "rtl/rda_regfile.sv",
+    "rtl/rda_mbist.sv",
+    "rtl/rda_tap.sv",
+    "rtl/rda.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,9 +57,9 @@
   "bench": {
     "top": "rda_tb",
     "files": [
-      "build/eco/src/tb/rda_model.sv",
-      "build/eco/src/tb/models/ICGx1_ASAP7_75t_L.sv",
-      "build/eco/src/tb/rda_tb.sv"
+      "build/bench/src/tb/rda_model.sv",
+      "build/bench/src/tb/models/ICGx1_ASAP7_75t_L.sv",
+      "build/bench/src/tb/rda_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -76,12 +76,13 @@
       "+test=tap",
       "+test=bist_fault +sram_fault=7:20",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=late_overlap"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/tb/rda_model.sv",
+  "model": "build/bench/src/tb/rda_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -7,11 +7,11 @@ design = "grade/design.json"
 layout = "build/grade/flow"
 
 [files]
-synth = "build/eco/synth/rda.v"
+synth = "build/synth/rda.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# a drop-in for release 1.1 in the chip floorplan: the same ports, pin shapes, pin order and outline
+# a drop-in for the release in the chip floorplan: the same ports, pin shapes, pin order and outline
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -82,7 +82,7 @@ reason = "TAP out of reset, synchronized into the core so that a TAP in reset ne
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "mbist", "tap"]
-reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped and is released while TMS is high"
+reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped; trst_n rises only while tms is 1 or tck is stopped (interface specification, Resets), so no TAP flop changes at its release"
 
 # register port
 [[crossing]]

@@ -1,18 +1,18 @@
 include = "signoff/rda_compact.limits.toml"
 name = "rda_compact"
-design = "metal/design.json"
+design = "design.json"
 
 # a copy of the layout can be judged with -D layout=FOLDER
 [vars]
 layout = "build/compact/flow"
 
 [files]
-synth = "build/metal/synth/rda.v"
+synth = "build/synth/rda.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# the area derivative: revision 3 laid out anew in the smaller outline, so only the ports and the order
-# of the pins along each edge stay as release 1.0 has them; the pins move with the outline
+# the area derivative: the RTL laid out anew in the smaller outline, so only the ports and the order of the
+# pins along each edge stay as the release has them; the pins move with the outline
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pin_order"]
@@ -83,7 +83,7 @@ reason = "TAP out of reset, synchronized into the core so that a TAP in reset ne
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "mbist", "tap"]
-reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped and is released while TMS is high"
+reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped; trst_n rises only while tms is 1 or tck is stopped (interface specification, Resets), so no TAP flop changes at its release"
 
 # register port
 [[crossing]]

@@ -83,7 +83,7 @@ reason = "TAP out of reset, synchronized into the core so that a TAP in reset ne
 scheme = "other"
 from = ["trst_n"]
 modes = ["func", "mbist", "tap"]
-reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped and is released while TMS is high"
+reason = "IEEE 1149.1 asynchronous clear of the TAP state, instruction and BIST control flops, which acts with tck stopped; trst_n rises only while tms is 1 or tck is stopped (interface specification, Resets), so no TAP flop changes at its release"
 
 # register port
 [[crossing]]
