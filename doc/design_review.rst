@@ -239,8 +239,8 @@ These four cases were found by a review of the plan after the fixes above.
      - The front end holds ``reg_ack`` until ``reg_req`` falls, withdraws
        its request to the core as soon as the core's acknowledge arrives,
        and forwards the next access only after ``reg_req`` has been low and
-       the core's acknowledge has fallen. A write whose ``reg_ack`` rises
-       less than about one ``clk`` cycle before the core reset can still be
+       the core's acknowledge has fallen. A write whose ``reg_ack`` rises up
+       to three ``clk`` cycles before the core reset falls can still be
        performed again after it, and the interface specification lists that
        window as order free.
      - ``test=regport`` and ``test=resets``, with ``rst_n`` in each cycle of
@@ -495,3 +495,54 @@ released in 1.3. The fix column gives the disposition as built.
        sign-off runs, and its sign-off is listed last. A failed build marks
        its sign-off failed and leaves the other five running.
      - The release run of six configurations from one clean clone
+
+Findings on the valid-check repair
+==================================
+
+These three cases were found when the plan's account of the tracker's late
+counts (specification, Tracker and Valid check) was read against the
+requirements and the interface specification, before the layout of
+revision 4. The fix column gives the disposition as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The plan did not say that an entry is critical in one cycle alone or
+       that a pick masks its entry in the next cycle. Four bursts due at
+       phase 40 and a lone one at phase 49: if late entries stayed critical,
+       or an entry missing its pick were counted in every cycle, the lone
+       burst would be made late or meet a phantom burst and return missing,
+       and a lone burst picked in its critical cycle could be counted
+       against itself.
+     - serious
+     - The plan states that every entry is ready from cycle k0-4, critical
+       in cycle k0-3 alone, masked in the cycle after its pick, ranked with
+       the ready entries by FIFO index once late, and counted late once.
+     - The bench's late-announcement run, its dense traffic with counts
+   * - V2
+     - A burst N whose phase t0-1 belongs to a late burst alone (bursts at
+       phases 40, 41 and 42, N at 50, every phase valid): the late burst has
+       no check result of its own, so rule 5 has no input for N.
+     - serious
+     - None needed in the design. A late burst always overlaps the burst of
+       its start cycle that was picked in time, whose half 1 shares the late
+       burst's half-1 cycle and fails or is not scheduled, so the chain rule
+       fails N as rule 5 asks. The plan now says so.
+     - The bench's late-announcement run
+   * - V3
+     - The overlap count's limit ("more than 17 overlaps wait") cannot be
+       read at the ports, and the text gave no rate at which overlaps reach
+       the counter, so a read a few cycles after a group of overlaps could
+       not be predicted.
+     - minor
+     - The interface specification states that the count takes at most two
+       overlaps at each edge, the rest at the following edges.
+     - The bench's late-announcement run reads the count after the group
+       has drained

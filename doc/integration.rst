@@ -251,9 +251,10 @@ rates.
 Resets
 ======
 
-The block has no power-on reset of its own. Each reset input is active low,
-may be asserted and released at any time and in any order, and acts on its
-own domain alone.
+The block has no power-on reset of its own. Each reset input is active low
+and acts on its own domain alone. The resets may be asserted at any time and
+in any order, and released in any order. ``rst_n`` and ``reg_rst_n`` may be
+released at any time, and ``trst_n`` only as its row below states.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +268,8 @@ own domain alone.
      - low for at least 4 ``reg_clk`` cycles with ``reg_clk`` running
    * - ``trst_n``
      - low for at least 20 ns, with or without ``tck``. It must be asserted
-       at power-up, as IEEE 1149.1 requires.
+       at power-up, as IEEE 1149.1 requires. ``trst_n`` rises only while
+       ``tms`` is 1 or ``tck`` is stopped.
 
 A core reset loses every command in flight. The scheduler must drop them
 without expecting their returns, and DFI valids of their bursts that arrive

@@ -251,15 +251,15 @@ commands were accepted, and otherwise the two subchannels are independent.
 Slots are per subchannel, so slot 5 of subchannel 0 and slot 5 of subchannel 1
 are unrelated.
 
-A slot is pending from the acceptance of its command until the release reads
-its half 1. A command to a pending slot (a busy slot) is accepted and its
-burst is still due, so its phases are not unexpected. Nothing of it is
-written, and it returns in order as two transfers (``ret<s>_last`` 0 then 1)
-with its slot, status 3 and data 0. It counts one protocol error, and the
-pending burst of that slot is returned unaffected. A command accepted after
-the return port has transferred the slot's last transfer is never busy. One
-accepted between the release's read of half 1 and that transfer may be either
-(order free).
+A slot is pending from the acceptance of a command to it that is not busy
+until the release reads that command's half 1. A command to a pending slot (a
+busy slot) is accepted and its burst is still due, so its phases are not
+unexpected. Nothing of it is written, and it returns in order as two transfers
+(``ret<s>_last`` 0 then 1) with its slot, status 3 and data 0. It counts one
+protocol error, and the pending burst of that slot is returned unaffected. A
+command accepted after the return port has transferred the slot's last
+transfer is never busy. One accepted between the release's read of half 1 and
+that transfer may be either (order free).
 
 Return data and status
 ======================
@@ -326,13 +326,14 @@ missing. The unexpected counter of a subchannel increments once for every
 phase whose valid is high while no burst is due at that phase (up to 4 per
 cycle), and the data of that phase are dropped.
 
-Two half-bursts start in one cycle only when bursts overlap. The one
-announced first is written and the other is not, and both bursts are missing
-by rule 4. An overlap counts one protocol error for each burst that overlaps
-an earlier-due burst. A burst that the tracker announces too late for the
-aligner, which only several bursts due within a few cycles can cause, is not
-written. Both of its halves return missing, and its phases still count as
-due. No overlap, busy slot or lost burst ever blocks the release or holds
+Two half-bursts start in one cycle only when bursts overlap. The one announced
+first is written and the other is not, and both bursts are missing by rule 4.
+An overlap counts one protocol error for each burst that overlaps an
+earlier-due burst, or one due at the same phase and accepted earlier. Only a
+burst that starts in the same cycle as another due burst can be announced too
+late for the aligner. It is not written and both of its halves return missing,
+and it takes part in the check of every other burst as a due burst. No
+overlap, busy slot or lost burst ever blocks the release or holds
 ``cmd_ready`` low for good.
 
 Counters and error log
@@ -341,17 +342,21 @@ Counters and error log
 Each subchannel has five 16-bit saturating counters, listed in the register
 map: corrected transfers (status 1), uncorrectable transfers (status 2),
 missing transfers (status 3, two for a missing burst), unexpected phases and
-protocol errors (a busy slot, an overlap, a latency write below the
-minimum). A transfer counts when it enters the return queue. Seen from the
-register port, a read sampled at the edge at which the transfer enters the
-return queue does not count it yet, and the counter holds it from the next
-edge. Unexpected
-phases and overlaps are judged 4 cycles after the edge that samples their DFI
-cycle, so that a burst announced up to 3 cycles late still covers its phases.
-With five or more bursts starting in one cycle these two counts can come out
-short, while every status stays right. The unexpected counter includes the
-phases of the DFI cycle sampled at edge k from edge k+7 on. A write of any
-data to a counter clears it.
+protocol errors (a busy slot, an overlap, a latency write below the minimum).
+A transfer counts when it enters the return queue at an edge of ``clk``. Seen
+from the register port, a read sampled at that edge or the next does not count
+it yet, and the counter holds it from the second edge after it. A busy slot
+counts from the third edge after its acceptance, and a latency write below the
+minimum from the edge after the one at which it applies. Unexpected phases and
+overlaps are judged 4 cycles after the edge that samples their DFI cycle. The
+unexpected count is exact. The overlap count takes at most two overlaps at
+each edge, and the rest at the following edges, so a read a few cycles after
+a group of overlapping bursts may not hold all of them yet. It is exact
+unless more than seven due bursts cover one phase or more than 17 overlaps
+wait to be counted, and it can then come out short while every status stays
+right. The unexpected
+counter includes the phases of the DFI cycle sampled at edge k from edge k+7
+on. A write of any data to a counter clears it.
 
 The error log of a subchannel captures the first uncorrectable transfer after
 the log was cleared, at its lowest uncorrectable beat. It holds the slot, the
@@ -469,11 +474,11 @@ STATUS bit 4+s is the valid bit of ERRLOG[s], read-only and set and cleared
 exactly as ERRLOG[s] bit 31 is, so that one read shows the error logs of both
 subchannels. A write to STATUS clears nothing.
 
-A subchannel is idle when its tracker, order FIFO, slot table and return
-queue are empty. The minimum latency is 24 tCK. A write of a lower value
-stores 24, which reads back, and increments that subchannel's protocol-error
-counter once. The latency of a command is taken at its acceptance, so a write
-never changes a burst in flight.
+A subchannel is idle when its tracker, order FIFO, slot table and return queue
+are empty. The minimum latency is 24 tCK. A write whose bits [7:0] are below
+24 stores 24, which reads back, and increments that subchannel's
+protocol-error counter once. The latency of a command is taken at its
+acceptance, so a write never changes a burst in flight.
 
 Register port
 =============
@@ -485,16 +490,17 @@ Every access is a four-phase handshake.
 #. The block performs the access once and raises ``reg_ack`` with
    ``reg_rdata`` stable (the read data, 0 for a write). It holds ``reg_ack``
    high until ``reg_req`` falls.
-#. The master lowers ``reg_req``, and the block then lowers ``reg_ack``.
+#. The master lowers ``reg_req``, and the block lowers ``reg_ack`` at the
+   first ``reg_clk`` edge that sees ``reg_req`` low.
 #. The master starts the next access only after it has seen ``reg_ack``
    low.
 
-Outside resets, ``reg_ack`` rises within 8 ``reg_clk`` cycles of
-``reg_req``. An access is performed once, except that a write interrupted by a
-core reset is performed again after the reset (Coinciding requests). A
-latency or control write applies from the edge at which the register
-file performs it, which lies between the rise of ``reg_req`` and the rise of
-``reg_ack``.
+Outside resets, ``reg_ack`` rises within 8 ``reg_clk`` cycles of ``reg_req``,
+and Resets gives the bound for an access that starts as the front end leaves
+reset. An access is performed once, except that a write interrupted by a core
+reset is performed again after the reset (Coinciding requests). A latency or
+control write applies from the edge at which the register file performs it,
+which lies between the rise of ``reg_req`` and the rise of ``reg_ack``.
 
 The front end takes an access at the first ``reg_clk`` edge that sees
 ``reg_req`` high. Where that edge directly follows the one at which ``reg_ack``
@@ -506,15 +512,16 @@ returns the value that the register holds just after that edge.
 Resets
 ======
 
-Every reset input is active low and may be asserted and released at any time,
-alone or with the others. ``rst_n`` and ``reg_rst_n`` are synchronized in
-their own clock. Their handshake outputs fall at the third or fourth edge of
-that clock after the reset falls, and the logic behind them is reset one edge
-later. A command accepted up to the edge at which ``cmd_ready`` falls is lost
-with the other commands in flight, and a return transfer completed at that
-edge is valid. No handshake output changes except just after a rising edge of
-its own clock. ``trst_n`` resets the TAP asynchronously, with
-or without ``tck``.
+Every reset input is active low and may be asserted at any time, alone or with
+the others. ``rst_n`` and ``reg_rst_n`` may also be released at any time, and
+``trst_n`` is released as its row in the table below requires. ``rst_n`` and
+``reg_rst_n`` are synchronized in their own clock. Their handshake outputs
+fall at the third or fourth edge of that clock after the reset falls, and the
+logic behind them is reset one edge later. A command accepted up to the edge
+at which ``cmd_ready`` falls is lost with the other commands in flight, and a
+return transfer completed at that edge is valid. No handshake output changes
+except just after a rising edge of its own clock. ``trst_n`` resets the TAP
+asynchronously, with or without ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -540,15 +547,20 @@ or without ``tck``.
        or may not have taken effect (order free). Traffic, registers and TAP
        are unaffected.
      - An access whose ``reg_req`` rises after ``reg_rst_n`` has risen is
-       served, including one in the first ``reg_clk`` cycle after. An access
-       whose ``reg_req`` is still high when the front end leaves reset is
-       served then, as a new access.
+       served, including one in the first ``reg_clk`` cycle after, and so is
+       one whose ``reg_req`` is still high when the front end leaves reset,
+       as a new access. Such an access is taken from the fifth ``reg_clk``
+       edge after ``reg_rst_n`` rises, or the sixth where the reset
+       synchronizer resolves late, and ``reg_ack`` rises within 8
+       ``reg_clk`` cycles of the later of the rise of ``reg_req`` and the
+       fourth edge after ``reg_rst_n`` rises.
    * - ``trst_n``
      - 20 ns, no clock needed
      - TAP in Test-Logic-Reset, IR holding IDCODE, BIST_CTRL.start 0,
        ``tdo_en`` and ``tdo`` low, with or without ``tck``. Traffic and
        registers are unaffected, and a requested or running BIST completes.
-     - The TAP leaves Test-Logic-Reset at the first rising ``tck`` edge with
+     - ``trst_n`` rises only while ``tms`` is 1 or ``tck`` is stopped. The
+       TAP then leaves Test-Logic-Reset at the first rising ``tck`` edge with
        ``tms`` low. BIST status, done and fail included, is readable.
 
 A BIST start bit that is still set when ``rst_n`` ends does not start the
@@ -614,8 +626,8 @@ ports are inside the chip, so the instructions that need one select BYPASS.
      - 1
      - captures 0
 
-The status bits are synchronized from ``clk`` at Capture-DR. A test reads
-fail after done is seen.
+Capture-DR loads the status bits as the core held them two or three ``tck``
+cycles earlier. A test reads fail after done is seen.
 
 Test mode
 =========
@@ -644,7 +656,7 @@ Coinciding requests
    * - CTRL write and traffic
      - Bursts whose first beat is sampled after ``reg_ack`` rises use the
        new ``ecc_en``. Bursts in flight when the write is performed may use
-       either (order free).
+       either, chosen for each transfer (order free).
    * - counter event and clear in one ``clk`` cycle
      - The clear comes first, and the counter then holds the event (1, or
        up to 4 for unexpected phases).
@@ -668,8 +680,7 @@ Coinciding requests
        one protocol error. The pending burst is unaffected.
    * - two half-bursts starting in one cycle
      - The first announced is written, the other is not. Both bursts return
-       missing, with one protocol error for each burst that overlaps an
-       earlier-due burst.
+       missing and count protocol errors as given in Valid check.
    * - BIST start with traffic in flight
      - ``cmd_ready`` falls. Every accepted burst returns with its data and
        status, and the BIST then runs.
@@ -677,11 +688,12 @@ Coinciding requests
      - Ignored.
    * - ``rst_n`` during a register access
      - A forwarded access waits and is performed after the reset, then
-       acknowledged. A write whose ``reg_ack`` rose up to about one ``clk``
-       cycle before ``rst_n`` fell may be performed again after the reset,
+       acknowledged. A write whose ``reg_ack`` rose up to three ``clk``
+       cycles before ``rst_n`` fell may be performed again after the reset,
        so that the register holds the written value or its default (order
-       free). A read acknowledged up to about 8 ns after ``rst_n`` falls may
-       return data from before the reset (order free).
+       free). A read acknowledged up to three ``reg_clk`` cycles and four
+       ``clk`` cycles after ``rst_n`` falls may return data from before the
+       reset (order free).
    * - ``reg_rst_n`` during a register access
      - Abandoned, ``reg_ack`` low. A write may or may not have taken effect
        (order free).

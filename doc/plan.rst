@@ -319,14 +319,35 @@ accepted at edge a is written at a+1 with the due phase t0 = 4a + L. Its
 search starts five cycles before DFI cycle k0 and has three registered
 stages: compare, pick and field select. The compare takes every entry whose
 search cycle has come, never on equality alone, so an entry whose time has
-passed is still found. The pick takes one entry per cycle, in due order and
-by the lowest FIFO index among entries due together. The announcement
-carries the burst's phase and its start cycle as an offset from the
-announcement's own cycle. The tracker thus announces a burst during cycle
-k0-2 (offset 2), and the aligner still accepts it during cycle k0-1
-(offset 1). An announcement with an offset of 0 or less comes too late for
-the aligner, and its burst is retired without a write (interface
-specification, Valid check).
+passed is still found. The announcement carries the burst's phase and its
+start cycle as an offset from the announcement's own cycle.
+
+The pick takes one entry per cycle. The latency minimum of 24 tCK writes
+every entry by cycle k0-5, so every entry becomes ready in cycle k0-4, where
+it competes with the other ready entries by the lowest FIFO index. In cycle
+k0-3, and only then, it is critical and goes ahead of every entry that is
+only ready, the lowest FIFO index first among the critical ones. The pick of
+a cycle masks its entry in the next cycle, while the compare still shows it.
+An entry picked in either cycle is announced during cycle k0-2 (offset 2) or
+k0-1 (offset 1), in time for the aligner. An entry that misses both is late.
+It then ranks with the ready entries by FIFO index, is picked later,
+announced with an offset of 0 or less, and its burst is retired without a
+write (interface specification, Valid check). Entries that start in
+different cycles never share a first ready cycle, and a lone critical entry
+is always picked, so only a burst that starts in the same cycle as another
+due burst can be late. Entries of one start cycle are taken in FIFO index
+order, whatever their phases within the cycle.
+
+A late burst always fails, since it overlaps the burst of its own start
+cycle that was picked in time. Its phases are still due, and the checks of
+its neighbours need them by the cycle in which it starts. The tracker
+therefore registers the entries that miss their critical pick, each once,
+counts them by phase in the next cycle (saturating at 7), and sends the four
+late counts to the aligner during cycle k0-1. The aligner marks the phases and the start of those
+bursts in its cover map from the counts, as an announcement with offset 1
+would, and never from their late announcement. Every due burst is thus in
+the cover map by its start cycle, however many bursts start in one cycle and
+in whatever order they were accepted.
 
 The aligner places the two halves of an announced burst in a schedule of the
 following cycles. When two half-bursts start in one cycle, the one announced
@@ -356,8 +377,8 @@ loses a cycle and the idle latency grows to 8. A busy-slot half is not read
 from the macros, and every half with the missing flag returns status missing
 and data 0.
 
-The slot table marks a slot pending when a command to it is accepted, and
-frees it one cycle after the read of its half 1. That lies inside the
+The slot table marks a slot pending when a command to it that is not busy
+is accepted, and frees it one cycle after the read of that command's half 1. That lies inside the
 order-free window of a command to that slot (interface specification,
 Commands).
 
@@ -443,6 +464,17 @@ burst that fails is returned with status missing on both halves. A burst
 shifted by one phase has intact codewords, so only this check catches it. A
 valid with no burst due is counted as unexpected and its data are dropped. The
 exact rules are in the interface specification, Valid check.
+
+The aligner checks a half in the cycle after the half starts, against a
+cover map that counts, for each phase from four cycles back to three ahead, the
+due bursts that cover it and those that start at it, each saturating at 7.
+The map holds every due burst that starts up to the cycle of the check,
+announced or counted late (Tracker), so every rule is decided over every due
+burst. The chain rule reads the result of the half 1 that was scheduled in
+the cycle before, and a late burst's half 1 shares that cycle with the half 1
+of a burst that overlaps it, which fails or is not scheduled, so a burst
+behind a late one fails as rule 5 asks. The unexpected and overlap counts
+read the map four cycles later.
 
 Memory BIST
 ===========
@@ -821,6 +853,38 @@ arrive with their neighbouring flops. The port registers arrive
 within 5% of the period of the mean arrival. ``reg_clk`` and ``tck`` have
 small trees near the east edge, beside their logic. Skew and insertion delay
 are measured by the project's own script on the final layout.
+
+Revision 4
+==========
+
+The RTL holds revision 4: revision 2's STATUS and ID change, revision 3's
+error log read, and the late counts of the tracker (Tracker), with ID
+0x52444104. Revisions 2 and 3 were made as changes of release 1.0's routed
+layout, and their patches in eco/ and metal/ now serve only the bench, whose
+released files are locked: the bench of revision 4 is the released bench
+with the bench patches of eco/, metal/ and revision4/ applied in that order.
+
+Revision 4 is laid out anew in three configurations, each by the scripts
+that built it before:
+
+- ``rda`` takes the whole flow in release 1.0's outline, which is frozen
+  with the RTL at 359 rows (193.86 um by 96.93 um). The late counts and
+  revisions 2 and 3 fill it to 55.35% at floorplan, where 54% of revision 1
+  set it.
+- ``rda_9600`` is the threshold ECO of that layout at 0.833 ns (Speed grade
+  rda_9600). A clock gate whose clock pins miss the grade's clock slew limit
+  of 60 ps also takes its SLVT twin in place.
+- ``rda_compact`` takes the whole flow in its own outline, frozen at 340
+  rows (183.6 um by 91.8 um) by revision 3's cells, which revision 4 fills
+  to 61.71% (Area derivative).
+
+The ECO of revision 2, the spare cell base and revision 3's metal change
+(the three sections that follow) describe the configurations ``rda_eco``,
+``rda_spare`` and ``rda_metal`` of releases 1.1 to 1.4. Their scripts,
+patches and sign-off configurations stay in the tree outside the build, and
+they run as the tree stands at commit c8c3da6. Where the sections below
+speak of revision 2's or 3's layout, the configurations of revision 4 use
+the layout of ``rda`` and the RTL of revision 4.
 
 ECO of revision 2
 =================
