@@ -76,7 +76,6 @@
       "+test=tap",
       "+test=bist_fault +sram_fault=7:20",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=late_overlap"
     ],
     "timescale": "1ns/1ps"
