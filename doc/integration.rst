@@ -9,10 +9,34 @@ behaviour at the ports and registers is given in the interface
 specification, and its structure, floorplan and clocking in the
 specification.
 
-The block is signed off: a clean clone of commit 84f062d ran ``make
-signoff`` to SIGNOFF PASS with every project check passing (run
-signoff-record). Every figure below names the run that made it, and the
-section Runs behind the figures lists those runs with their layouts.
+The RTL is revision 4, which is laid out anew as ``rda``, the speed grade
+``rda_9600`` and the area derivative ``rda_compact`` (section Revision 4).
+Their figures are in the README and in the run record Revision 4, from run
+record-r4, in which a clean clone ran ``make signoff`` on the three. The
+sections that follow it describe releases 1.0 to 1.4, and every figure there
+names the run and the layout of those releases that made it. The section
+Runs behind the figures lists those runs.
+
+Revision 4
+==========
+
+Revision 4 changes nothing at the ports, in the register map or in the
+hand-off views' form. ID reads 0x52444104. It holds revision 2's STATUS bits
+and revision 3's error log read, and its valid check sees bursts that the
+tracker announces too late (interface specification, Valid check).
+
+For chip integration the three layouts keep the outlines, ports, pin shapes
+and order, keep-out, power grid, bump alignment and clocks of the
+configurations of the same name in release 1.4: the sign-off's frozen check
+holds the grade's ports, pins, pin order and outline and the derivative's
+ports and pin order against ``rda``, and ``make grade-views`` compares the
+grade's abstract with ``rda``'s. Every wire, the placement, the scan chains
+and the clock trees are new, so every view must be taken again from its own
+hand-off folder (build/handoff, build/handoff-9600, build/handoff-compact)
+and a top that routes over the block is checked again against the new
+abstracts. The grade is a threshold ECO of ``rda``'s layout, so it shares
+``rda``'s wires and chains. ``rda_compact`` holds 65 spare clusters for a
+later metal change; ``rda`` and the grade hold none.
 
 Hand-off views
 ==============
@@ -907,3 +931,11 @@ Every figure above comes from one run on one layout.
        project's own checks, hand-off views and their checks by ``make
        compact-checks`` and ``make check-handoff-compact`` on the same
        layout
+   * - record-r4
+     - revision 4's three layouts, built from a clean clone of commit
+       4785757
+     - ``make signoff``: the whole sign-off of ``rda``, ``rda_9600`` and
+       ``rda_compact`` with ``--record``, the project's own checks, the
+       hand-off views and their checks, the equivalence runs, BIST through
+       the TAP on each final netlist and the bench on the derivative's
+       final netlist (section Revision 4, README)
