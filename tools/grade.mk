@@ -151,8 +151,9 @@ handoff-9600: $(GRADE_FLOW)/final.gds
 check-handoff-9600:
 	@$(MAKE) --no-print-directory check-handoff $(GRADE_HANDOFF_VARS)
 
-# The grade's LEF against release 1.0's: size and every pin shape equal, the areas that it newly
+# The grade's LEF against the release's: size and every pin shape equal, the areas that it newly
 # obstructs listed. A copy with one pin moved must be refused.
+LEF_COMPARE = $(PYTHON_EXE) flow/compare_lef.py
 grade-views:
 	$(call need,grade-views,$(BUILD)/handoff/rda.lef $(GRADE_HANDOFF)/rda.lef)
 	@$(LEF_COMPARE) $(BUILD)/handoff/rda.lef $(GRADE_HANDOFF)/rda.lef | tee $(GRADE_HANDOFF)/lef_compare.txt; \
