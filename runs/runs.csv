@@ -32,3 +32,10 @@ release-1.3c,2026-12-25,4d62101,whole sign-off,108.9,0,6.1,0,0,18790.8,47835,rel
 compact-place,2026-12-26,562d60f,placement,85.8,0,,0,,16854.5,44561,area derivative's first placement in the working folder: 183.6 x 91.8 um at 60.21%; target density 0.6536 from the free rows' 0.5936; bands 61.9/41.9/61.8% (south/channels/north); south band congestion 99th percentile 73.5% with no gcell over 100%; worst class the release head into its count on estimated wires with ideal clocks; area is the die's
 record-compact,2026-12-26,562d60f,whole sign-off,115.3,0,2.8,0,0,16854.5,46870,area derivative rda_compact in the working folder with --record: SIGNOFF PASS 29 passed; 63 spare clusters (945 cells) with every control register within 19.04 um; 1571 hold cells against release 1.0's 3129; 77.81 mW; IR VDD 1.87% VSS 1.96%; a clean clone of 562d60f rebuilt its final DEF and the five released ones byte for byte
 release-1.4,2026-12-26,c8c3da6,whole sign-off,115.3,0,2.8,0,0,16854.5,46870,release 1.4: clean clone beside the checkout make signoff RELEASE=1 exit 0 in 14975 s with at most three runs at once; six final DEFs byte for byte; SIGNOFF PASS rda 29 rda_eco 30 rda_9600 30 rda_spare 30 rda_metal 30 rda_compact 30 with record 19/19 each; every own check hand-off check equivalence BIST netlist run and netlist bench of the six passes with its faulty twin refused; slack area and cells are the derivative's
+synth-r4,2026-12-26,4fe0bd4,synthesis,3,0,,,,9419.1,42093,revision 4 synthesized with revision 3's script and constraints: 1892 cells more than revision 3's 40201 (the late counts of both trackers and the wider cover and start counts); slack by the synthesis estimate
+bench-late,2026-12-26,5262209,simulation,,,,,,,,late_overlap in the simulator: fails on revision 3's RTL at DEPTH 64 and 40 (cases 1 and 2; 80 of 576 plain groups and 82 and 79 across the wrap on each subchannel) and passes on revision 4's with all twelve other runs
+place-r4,2026-12-26,4785757,placement,95.5,0,17.2,0,,18790.8,45575,rda in the working folder: 55.35% at floorplan in the frozen 359 rows; worst path the late count on estimated wires with ideal clocks; bands 54.1/39.0/55.1% (south/channels/north); area is the die's
+place-r4-compact,2026-12-26,4785757,placement,,0,,0,,16854.5,46439,rda_compact in the working folder: 61.71% at floorplan in the frozen 340 rows; target density 0.6741 from the free rows' 0.6141; 975 spare cells in 65 clusters; bands 63.9/41.9/64.2%; floorplan five rows larger refused at 59.94%; area is the die's
+record-r4,2026-12-26,4785757,whole sign-off,92.2,0,6.0,0,0,18790.8,49845,rda of revision 4 from a clean clone with make signoff and --record: SIGNOFF PASS 28 passed; 78.42 mW; IR VDD 1.75% VSS 1.92%; 3553 hold cells; final DEF 6bf76b3a byte for byte as in the working folder
+record-r4,2026-12-26,4785757,whole sign-off,28.0,0,6.0,0,0,18790.8,49845,rda_9600 of revision 4 in the same run: SIGNOFF PASS 29 passed; 200 cells and one clock gate on SLVT; 87.79 mW; IR VDD 1.96% VSS 2.15%; 76.81 GB/s
+record-r4,2026-12-26,4785757,whole sign-off,104.4,0,4.3,0,0,16854.5,48930,rda_compact of revision 4 in the same run: SIGNOFF PASS 29 passed; 975 spare cells in 65 clusters with every control register within 19.30 um; displacement margin check failed (15.0 um plan and 5.73 um move over 20 um); 78.28 mW; IR VDD 1.62% VSS 1.90%

@@ -2,54 +2,54 @@ name,figure,value
 rda,bench_channel_gbps,68.29
 rda,bench_idle_latency_cycles,7
 rda,bench_return_bubbles,0
-rda,cell_area_um2,8056.94
+rda,cell_area_um2,8344.19
 rda,core_area_um2,18790.8
 rda,die_area_um2,18790.8
 rda,die_aspect,2
 rda,excepted_endpoints,743
 rda,exceptions,27
-rda,hold_slack_ns,0.006105
+rda,hold_slack_ns,0.005966
 rda,max_delays_ns,0.937
 rda,period_ns,0.937
-rda,power_mw,78.0707
-rda,setup_slack_ns,0.108998
-rda,synth_cells,40065
-rda,timed_endpoints,132593
-rda,wire_length_um,315794
+rda,power_mw,78.4187
+rda,setup_slack_ns,0.092164
+rda,synth_cells,42083
+rda,timed_endpoints,134437
+rda,wire_length_um,336410
 rda_9600,bench_channel_gbps,76.81
 rda_9600,bench_idle_latency_cycles,7
 rda_9600,bench_return_bubbles,0
-rda_9600,cell_area_um2,8057.9
+rda_9600,cell_area_um2,8344.19
 rda_9600,core_area_um2,18790.8
 rda_9600,die_area_um2,18790.8
 rda_9600,die_aspect,2
 rda_9600,excepted_endpoints,743
 rda_9600,exceptions,27
-rda_9600,hold_slack_ns,0.006105
+rda_9600,hold_slack_ns,0.005966
 rda_9600,max_delays_ns,0.833
 rda_9600,period_ns,0.833
-rda_9600,power_mw,87.3389
-rda_9600,setup_slack_ns,0.028554
-rda_9600,synth_cells,40177
-rda_9600,timed_endpoints,132603
-rda_9600,wire_length_um,315870
+rda_9600,power_mw,87.7871
+rda_9600,setup_slack_ns,0.02799
+rda_9600,synth_cells,42083
+rda_9600,timed_endpoints,134437
+rda_9600,wire_length_um,336410
 rda_compact,bench_channel_gbps,68.29
 rda_compact,bench_idle_latency_cycles,7
 rda_compact,bench_return_bubbles,0
-rda_compact,cell_area_um2,8050.67
+rda_compact,cell_area_um2,8341.1
 rda_compact,core_area_um2,16854.5
 rda_compact,die_area_um2,16854.5
 rda_compact,die_aspect,2
 rda_compact,excepted_endpoints,743
 rda_compact,exceptions,27
-rda_compact,hold_slack_ns,0.00281
+rda_compact,hold_slack_ns,0.004306
 rda_compact,max_delays_ns,0.937
 rda_compact,period_ns,0.937
-rda_compact,power_mw,77.8056
-rda_compact,setup_slack_ns,0.115277
-rda_compact,synth_cells,40191
-rda_compact,timed_endpoints,132603
-rda_compact,wire_length_um,309237
+rda_compact,power_mw,78.2767
+rda_compact,setup_slack_ns,0.104369
+rda_compact,synth_cells,42083
+rda_compact,timed_endpoints,134437
+rda_compact,wire_length_um,322740
 rda_eco,bench_channel_gbps,68.29
 rda_eco,bench_idle_latency_cycles,7
 rda_eco,bench_return_bubbles,0
