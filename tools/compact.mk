@@ -14,9 +14,10 @@ COMPACT_ROW_Y ?= 25.92
 COMPACT_DENSITY_MARGIN ?= 0.06
 # the annealing after detailed placement moves no cell farther than this many rows
 COMPACT_IMPROVE_ROWS ?= 10
-# clusters are planned this far from the control registers after global placement, 20 um less the largest
-# displacement of a control register from the spare stage to the final DEF
-COMPACT_SPARE_REACH ?= 15.0
+# clusters are planned this far from the control registers after global placement: 20 um less a 6.0 um
+# margin over the largest displacement of a control register from the spare stage to the final DEF
+# (5.73 um with revision 4's cells)
+COMPACT_SPARE_REACH ?= 14.0
 COMPACT_SPARE_MOUTHS := u_intake u_sub0.u_release u_sub1.u_release u_mbist u_regfile u_reg_port u_tap u_sub0.u_queue u_sub1.u_queue u_sub0.u_tracker u_sub1.u_tracker
 HOLD_REPAIR_TCL := tools/hooks/hold_repair.tcl
 # the routed layout's hold repair keeps the 5 ps margin of the stages before it, since it pads nothing
