@@ -477,10 +477,11 @@ released in 1.3. The fix column gives the disposition as built.
        final DEF when registers move later, and a cluster (about 5.3 um)
        does not fit a pin channel's free rows (about 4 um).
      - serious
-     - The cover is planned at 15.0 um, 20 um less a margin of 5.0 um over
+     - The cover is planned at 14.0 um, 20 um less a margin of 6.0 um over
        the largest move of a control register from the spare stage to the
-       final DEF (4.65 um, after the annealing of detailed placement was
-       bounded to 10 rows). Clusters stay out of the channels, and each
+       final DEF (5.73 um with revision 4's cells, with the annealing of
+       detailed placement bounded to 10 rows). Clusters stay out of the
+       channels, and each
        channel gets one at each mouth that serves its control registers.
        The check stays at 20 um with no list.
      - The spare check on the derivative's final DEF and its faulty twins;

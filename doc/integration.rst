@@ -12,7 +12,7 @@ specification.
 The RTL is revision 4, which is laid out anew as ``rda``, the speed grade
 ``rda_9600`` and the area derivative ``rda_compact`` (section Revision 4).
 Their figures are in the README and in the run record Revision 4, from run
-record-r4, in which a clean clone ran ``make signoff`` on the three. The
+record-r4b, in which a clean clone ran ``make signoff`` on the three. The
 sections that follow it describe releases 1.0 to 1.4, and every figure there
 names the run and the layout of those releases that made it. The section
 Runs behind the figures lists those runs.
@@ -35,7 +35,7 @@ and the clock trees are new, so every view must be taken again from its own
 hand-off folder (build/handoff, build/handoff-9600, build/handoff-compact)
 and a top that routes over the block is checked again against the new
 abstracts. The grade is a threshold ECO of ``rda``'s layout, so it shares
-``rda``'s wires and chains. ``rda_compact`` holds 65 spare clusters for a
+``rda``'s wires and chains. ``rda_compact`` holds 72 spare clusters for a
 later metal change; ``rda`` and the grade hold none.
 
 Hand-off views
@@ -939,3 +939,8 @@ Every figure above comes from one run on one layout.
        hand-off views and their checks, the equivalence runs, BIST through
        the TAP on each final netlist and the bench on the derivative's
        final netlist (section Revision 4, README)
+   * - record-r4b
+     - revision 4's three layouts, built from a clean clone of commit
+       7b4470f, with the derivative's spare clusters planned at 14.0 um
+     - ``make signoff`` with the same targets as record-r4 (run record
+       Revision 4, README)

@@ -1665,22 +1665,23 @@ which legalizes the other cells around them.
 
 Registers move after the spare stage, in legalization, the clock tree
 stage and repair, so the cover is planned at 20 um less the largest move
-of a control register from the spare stage to the final DEF. That move was
-4.65 um in the first run with the bounded annealing (4.74 um in a run with
-a plan of 15.3 um), so the margin is 5.0 um and the cover is planned at
-15.0 um.
+of a control register from the spare stage to the final DEF. That move is
+5.73 um with revision 4's cells (run record-r4), so the margin is 6.0 um
+and the cover is planned at 14.0 um.
 
 A cluster (about 5.3 um of one row) does not fit a pin channel's free rows
 (about 4 um), and no cluster is placed in a channel. Each channel that
 holds control registers gets a cluster at each mouth that serves them, in
 the first free row beyond the macros' halo (y 24.57 um south, 60.75 um
-north), centred on the mean x of the registers in that half. Every one of
-the ten channels holds control registers in both halves, so there are 20
-mouth clusters. Registers near the middle of a channel lie about 18 um from
+north), centred on the mean x of the registers in that half. With revision 4's
+cells nine of the ten channels hold control registers in both halves and
+the one at x 39.40 um in its south half alone, so there are 19 mouth
+clusters. Registers near the middle of a channel lie about 18 um from
 either mouth, beyond the planned reach, and the final DEF must still hold
 them within 20 um.
 
 The derivative's sign-off keeps the ports and the pin order against
 release 1.0's final DEF and has no goal on cells added, moved or rerouted.
-It proves the final netlist equal to revision 3's synthesized netlist. The
+It proves the final netlist equal to the synthesized netlist of the RTL
+that it carries, revision 4's. The
 figures are in the run record Area derivative rda_compact.

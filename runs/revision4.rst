@@ -4,7 +4,8 @@ Revision 4: the valid check with late announcements
 Revision 4 repairs the valid check for bursts that the tracker announces too late for the aligner, and
 is laid out anew in the three configurations that are delivered: the release ``rda``, the speed grade
 ``rda_9600`` and the area derivative ``rda_compact`` (specification, Revision 4). This record covers the
-fault, the repair, the bench run that shows both, the cost, the three layouts and their sign-off.
+fault, the repair, the bench run that shows both, the cost, the three layouts and their sign-off, and
+the derivative's layout again with its spare cover planned at 14.0 um.
 
 .. image:: revision4.png
    :width: 600
@@ -12,7 +13,7 @@ fault, the repair, the bench run that shows both, the cost, the three layouts an
 
 .. image:: revision4-compact.png
    :width: 600
-   :alt: routed layout of rda_compact, revision 4, run record-r4
+   :alt: routed layout of rda_compact, revision 4, run record-r4b
 
 Fault
 -----
@@ -197,6 +198,75 @@ Against the layouts of release 1.4 (README of commit c8c3da6): ``rda`` loses 16.
 release 1.0's +109.0 ps and keeps its hold (+6.0 against +6.1 ps at FF); the grade keeps its margin
 (+28.0 against +28.6 ps); the derivative loses 10.9 ps of setup to +115.3 ps and gains 1.5 ps of hold
 at FF (+4.3 against +2.8 ps).
+
+Derivative with the cover at 14.0 um
+------------------------------------
+
+Commit 7b4470f plans the derivative's spare clusters at 14.0 um from the control registers, 20 um less
+a margin of 6.0 um over the largest move of 5.73 um that run record-r4 measured. Nothing else of the
+derivative's flow changed, and ``rda`` and ``rda_9600`` take none of it. The spare plan then takes 72
+clusters (1,080 spare cells) for 65: 19 at the pin channels' mouths, as before, and 53 in the rows for
+46. The one channel at x 39.40 um has control registers in its south half alone, so it has one mouth
+cluster. After global placement every control register outside the channels lies within 14.00 um of a
+cluster, and the 105 inside them within 18.96 um::
+
+    spare plan: 72 clusters for 9360 registers, worst 14.00 um at u_sub0.u_tracker.valid_q\[50\]$_SDFF_PP0_; 105 registers beyond the reach, worst 18.96 um
+    spare place: 1080 cells in 72 clusters, 4430 kept cells found by function and net, none changed
+
+The layout routed with no violation, and the flow's ECO stage found nothing to fix (setup +86.9 ps, hold
++5.4 ps on its extraction). The hold repair placed 2,018 hold cells for 1,735, 1,051 of them in front of
+macro inputs for 843. On the final DEF the margin and the distance rule hold::
+
+    register-moves: 9360 control registers, 9360 moved, largest 5.73 um, median of the moved 0.42 um
+    compact-moves: planned reach 14.00 um and largest displacement 5.73 um stay within 20 um
+    PASS spares: 72 clusters, 1080 cells, 0 used; every register of the 11 units within 20 um, worst 19.52 um (u_sub1.u_release.raddr[29]$_DFF_P_, spare_44)
+
+The worst register lies 0.22 um further from its cluster than in record-r4 (19.30 um): the plan bounds
+the registers outside the channels, and this one is a read address register of a release inside one.
+
+Run record-r4b: a clean clone of commit 7b4470f, with an empty build folder, ran ``make signoff JOBS=3
+THREADS=8`` as record-r4 did, and ended with exit 0 after 12,021 s. The final DEFs came out byte for
+byte as in the working folder: ``rda`` and ``rda_9600`` as in record-r4 (6bf76b3a... and 8e0e32c3...),
+``rda_compact`` new (ccd851ae...).
+
+::
+
+    SIGNOFF PASS rda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rda_9600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rda_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of ``rda`` and ``rda_9600`` in the sign-off reports equals record-r4's. Every check group
+passed: the grade's LEF comparison with ``rda`` (``PASS lef-compare: size 193.86 x 96.93 um and 1318
+pins with the same shapes on every layer``, obstructions apart on the four implant layers alone) and
+its refusal of a copy with a pin moved, and in the derivative's group the margin and cluster checks
+above, the equivalence to the synthesized netlist with the swapped-pin copy refused, the hand-off
+views and their checks, BIST through the TAP on the final netlist and the bench's thirteen runs on
+it. The derivative against its record-r4 layout:
+
+================================  ======================  ======================
+figure                            record-r4 (15.0 um)     record-r4b (14.0 um)
+================================  ======================  ======================
+spare clusters, cells             65, 975                 72, 1,080
+worst control register distance   19.30 um                19.52 um
+displacement margin check         failed (20.73 um)       passed (19.73 um)
+setup, SS / FF                    +104.4 / +289.9 ps      +99.2 / +298.5 ps
+hold, SS / FF                     +12.2 / +4.3 ps         +15.7 / +3.2 ps
+placed standard cells             48,930                  49,361
+hold cells                        1,735                   2,018
+functional power                  78.28 mW                78.26 mW
+static drop VDD / VSS, 1x         1.62% / 1.90%           1.74% / 1.85%
+MBIST drop VDD / VSS, 1.25x       1.07% / 1.14%           1.20% / 1.21%
+largest ``clk`` skew, own check   35.5 ps                 40.9 ps
+wire length                       322,740 um              322,509 um
+================================  ======================  ======================
+
+Setup at SS now runs from a macro's read data register into a return queue's head tag, and hold at FF
+from an aligner lane's data register into a macro's write data pin (+3.2 ps in ``func``, ``shift``,
+``capture`` and ``tap``).
+
+.. image:: revision4-compact-clusters.png
+   :width: 600
+   :alt: rda_compact's 72 spare clusters in yellow over its placed cells, run record-r4b
 
 Not run here: the protocol models, which the repair leaves as they were (the message model keeps the
 valid check in abstract form); the proofs behind the mutant survivors of the run record Mutant

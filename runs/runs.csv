@@ -39,3 +39,6 @@ place-r4-compact,2026-12-26,4785757,placement,,0,,0,,16854.5,46439,rda_compact i
 record-r4,2026-12-26,4785757,whole sign-off,92.2,0,6.0,0,0,18790.8,49845,rda of revision 4 from a clean clone with make signoff and --record: SIGNOFF PASS 28 passed; 78.42 mW; IR VDD 1.75% VSS 1.92%; 3553 hold cells; final DEF 6bf76b3a byte for byte as in the working folder
 record-r4,2026-12-26,4785757,whole sign-off,28.0,0,6.0,0,0,18790.8,49845,rda_9600 of revision 4 in the same run: SIGNOFF PASS 29 passed; 200 cells and one clock gate on SLVT; 87.79 mW; IR VDD 1.96% VSS 2.15%; 76.81 GB/s
 record-r4,2026-12-26,4785757,whole sign-off,104.4,0,4.3,0,0,16854.5,48930,rda_compact of revision 4 in the same run: SIGNOFF PASS 29 passed; 975 spare cells in 65 clusters with every control register within 19.30 um; displacement margin check failed (15.0 um plan and 5.73 um move over 20 um); 78.28 mW; IR VDD 1.62% VSS 1.90%
+record-r4b,2026-12-27,7b4470f,whole sign-off,92.2,0,6.0,0,0,18790.8,49845,rda of revision 4 from a clean clone with make signoff and --record: SIGNOFF PASS 28 passed; every report figure and the final DEF 6bf76b3a as in record-r4; make signoff exit 0 after 12021 s
+record-r4b,2026-12-27,7b4470f,whole sign-off,28.0,0,6.0,0,0,18790.8,49845,rda_9600 of revision 4 in the same run: SIGNOFF PASS 29 passed; final DEF 8e0e32c3 as in record-r4; LEF comparison with rda passed
+record-r4b,2026-12-27,7b4470f,whole sign-off,99.2,0,3.2,0,0,16854.5,49361,rda_compact of revision 4 with the spare cover planned at 14.0 um: SIGNOFF PASS 29 passed; 1080 spare cells in 72 clusters with every control register within 19.52 um; displacement margin check passed (14.0 um plan and 5.73 um move); 2018 hold cells; 78.26 mW; IR VDD 1.74% VSS 1.85%; final DEF ccd851ae

@@ -36,20 +36,20 @@ rda_9600,wire_length_um,336410
 rda_compact,bench_channel_gbps,68.29
 rda_compact,bench_idle_latency_cycles,7
 rda_compact,bench_return_bubbles,0
-rda_compact,cell_area_um2,8341.1
+rda_compact,cell_area_um2,8355.01
 rda_compact,core_area_um2,16854.5
 rda_compact,die_area_um2,16854.5
 rda_compact,die_aspect,2
 rda_compact,excepted_endpoints,743
 rda_compact,exceptions,27
-rda_compact,hold_slack_ns,0.004306
+rda_compact,hold_slack_ns,0.003186
 rda_compact,max_delays_ns,0.937
 rda_compact,period_ns,0.937
-rda_compact,power_mw,78.2767
-rda_compact,setup_slack_ns,0.104369
+rda_compact,power_mw,78.2633
+rda_compact,setup_slack_ns,0.099194
 rda_compact,synth_cells,42083
 rda_compact,timed_endpoints,134437
-rda_compact,wire_length_um,322740
+rda_compact,wire_length_um,322509
 rda_eco,bench_channel_gbps,68.29
 rda_eco,bench_idle_latency_cycles,7
 rda_eco,bench_return_bubbles,0
