@@ -177,9 +177,9 @@ ports, pins, pin order and outline (4 of 4) and the derivative's ports and pin o
     FAIL compact-moves: planned reach 15.00 um and displacement 5.73 um exceed 20 um
 
   The cover was planned at 15.0 um from revision 3's largest move of 4.65 um, and revision 4's cells
-  move the registers further. The fix is a cover planned at 14.0 um, which needs a new layout and
-  sign-off of the derivative and was not run; the miss stands in signoff/pending. ``make signoff``
-  therefore ended with exit 2 after 11,500 s.
+  move the registers further. ``make signoff`` therefore ended with exit 2 after 11,500 s. The cover
+  planned at 14.0 um, with a new layout and sign-off of the derivative, is in Derivative with the
+  cover at 14.0 um below.
 
 ================================  ==================  ==================  ==================
 figure                            ``rda``             ``rda_9600``        ``rda_compact``
