@@ -385,7 +385,7 @@ at 0x20 + 8s to 0x24 + 8s.
    * - 0x00
      - ID
      - RO
-     - 0x52444103
+     - 0x52444104
      - constant
    * - 0x01
      - CTRL
@@ -440,8 +440,10 @@ at 0x20 + 8s to 0x24 + 8s.
      - [31] valid, [29:24] slot, [22:20] rank, [18:16] bank group, [11:8]
        beat, [7:0] syndrome
 
-The table gives revision 3, which the ID register names. The earlier
-revisions differ from it only in the reads below.
+The table gives revision 4, which the ID register names. Revision 4 reads as
+revision 3 except for its ID. Revisions 1 to 3 differ from it in the reads
+below, and they can misjudge bursts that the tracker announces too late (Valid
+check).
 
 .. list-table::
    :header-rows: 1
@@ -450,22 +452,26 @@ revisions differ from it only in the reads below.
      - revision 1
      - revision 2
      - revision 3
+     - revision 4
    * - ID
      - 0x52444101
      - 0x52444102
      - 0x52444103
+     - 0x52444104
    * - STATUS bits 5 and 4
      - 0
+     - valid bits of ERRLOG[1] and ERRLOG[0]
      - valid bits of ERRLOG[1] and ERRLOG[0]
      - valid bits of ERRLOG[1] and ERRLOG[0]
    * - ERRLOG[s] while its valid bit is 0
      - bit 31 is 0, the other fields as stored
      - bit 31 is 0, the other fields as stored
      - 0 in every bit
+     - 0 in every bit
 
-In revision 3 the error log stores its fields, loads them at a capture and
-keeps them through a clear as in revision 2, and only the read is masked. A
-read of ERRLOG[s] returns 0 before the first capture, the captured fields
+In revisions 3 and 4 the error log stores its fields, loads them at a
+capture and keeps them through a clear as in revision 2, and only the read is
+masked. A read of ERRLOG[s] returns 0 before the first capture, the captured fields
 with bit 31 set from the edge at which a read first sees the valid bit set,
 and 0 again after a clear, although the log still holds the fields of that
 capture.
