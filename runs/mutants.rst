@@ -153,6 +153,60 @@ The errors run gains about 250 cycles for its four reads, and the field check ad
 edge in every run. The sums of the run times come from sign-off runs on a shared machine and differ by
 noise.
 
+Write acknowledged during a core reset
+--------------------------------------
+
+The one-line fault ``if (!(access_abort))`` in place of ``if (access_abort)`` at line 92 of
+``rda_regfile`` passed every run of the bench. The line guards ``held_q``, which remembers a write that
+was still requested when the core reset began. The fault clears ``held_q`` in every cycle outside a
+register port reset. A write that the core performed just before ``rst_n`` fell, and that the reset
+then returned to its default, is then not performed again once the front end has withdrawn its
+request during the reset. The register keeps its default although ``reg_ack`` rose after ``rst_n``
+fell. Section Register port of the interface specification says that a write interrupted by a core
+reset is performed again after the reset. Section Coinciding requests leaves the written value or the
+default open only for a write whose ``reg_ack`` rose up to three ``clk`` cycles before ``rst_n`` fell, and a
+write acknowledged after ``rst_n`` fell is not among them.
+
+The crossings run already lowered ``rst_n`` at each ``clk`` cycle of a write to LAT1[7]. Where it had
+not seen the write acknowledged before ``rst_n`` fell, it took the written value, the previous one or the
+default. It now reads LAT1[7] back after every write whose ``reg_ack`` rose after ``rst_n`` fell and
+requires the written value. ``reg_ack`` changes just after a ``reg_clk`` edge and the bench first sees
+it at the next edge, so the check dates the rise one ``reg_clk`` period before the edge at which it saw
+the acknowledge. A write acknowledged within that period of the fall keeps the old three-way check.
+The change is in the bench patch of revision 4 (revision4/bench.patch). At 0.937 ns the run's 41 reset
+offsets give 23 writes under the new check, 5 under the three-way check and 13 acknowledged before
+``rst_n`` fell, which must read the default. At 0.833 ns the figures are 21, 6 and 13 of 40.
+
+Crossings run of the patched bench in the simulator, ``+test=crossings``:
+
+============  ===========================================  ==========================
+RTL           runs                                         result
+============  ===========================================  ==========================
+original      ``+period_ns`` 0.937 and 0.833, simulator    BENCH PASS in each
+              seeds 1 to 3; bench ``+seed`` 2 to 4
+with fault    the same nine runs                           BENCH FAIL in each, 8 to
+                                                           12 errors
+============  ===========================================  ==========================
+
+The first errors with the fault at 0.937 ns::
+
+    ERROR edge 1856, 1738.800 ns: write acknowledged after rst_n fell, LAT1[7] reads 64 after the reset, expected 107
+    ERROR edge 1994, 1868.800 ns: write acknowledged after rst_n fell, LAT1[7] reads 64 after the reset, expected 114
+
+The sign-off's bench on a copy of the project with the fault, ``signoff run signoff/rda.toml --only
+design,bench -j 4``, fails the crossings run alone and passes the other eleven::
+
+    FAIL  bench        16 of 17 items passed, 409 s
+            fail run/test=crossings: BENCH FAIL (11 errors), after: ERROR edge 1856, 1738.800 ns: write acknowledged after rst_n fell, LAT1[7] reads 64 after the reset, expected 107; ...
+
+``make function`` with the patched bench and the original RTL (``signoff run signoff/rda.toml --only
+lock,design,bench,coverage,mutants -j 8``, SIGNOFF PARTIAL since the other groups were left out)
+passed lock, design, bench (17 of 17 items, 32.4 s of simulation over the twelve runs), coverage
+(99.77% of lines, 98.82% of branches) and mutants (27 of 30 and 19 of 20, the survivors 12, 23, 27
+and 98 as before). The bench figures are unchanged: 68.29 Gbit/s, no return bubbles and an idle
+latency of 7 cycles. The drawn mutants do not include this fault. The whole sign-offs of run
+record-r4b ran the bench before this check was added, and no layout, netlist or constraint changed.
+
 Still open
 ----------
 
